@@ -207,7 +207,7 @@ HB3      47                          up to 1 per 4 cycles 3 per channel
 
 A network's decimation selects the filters in use. A filter out of use keeps
 its reset state. The decimation is a property of the network and is set by
-its register (section `Register map`_).
+its DECIMATION register (interface specification, section Register map).
 
 ===========  =============  =============================
 Decimation   Field value    Filters

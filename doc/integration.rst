@@ -1,0 +1,72 @@
+==========================================================
+Dalkey-DDC receive channelizer: integration notes
+==========================================================
+
+.. sectnum::
+
+Placement in the modem
+======================
+
+Dalkey-DDC is placed beside the RF interface PHY, with its lane pins on the
+west edge facing the PHY, its stream pins on the east edge facing the modem's
+sample consumers and its register port on the north edge. The block is one
+flat hard macro with its own core_clk tree and root clock gates.
+
+Clocks
+======
+
+The following table gives what the chip must supply.
+
+=========  ===========  ===============================================================
+Clock      Frequency    Source and requirement
+=========  ===========  ===============================================================
+core_clk   1.0 GHz      modem PLL; enters on the south edge; no relation to the others
+fclk_a     491.52 MHz   forwarded by the PHY with lane A; both edges carry data
+fclk_b     491.52 MHz   forwarded by the PHY with lane B
+ctl_clk    100 MHz      control clock of the register master
+=========  ===========  ===============================================================
+
+The lane data and frame pins must be routed with their forwarded clock so
+that they are valid from 220 ps before to 220 ps after each edge at the
+block's pins. In scan shift every clock is driven at 10 ns on its own port.
+
+Resets
+======
+
+Each domain has its own active-low reset, which may be asserted at any time
+and released asynchronously. The minimum lengths are 30 ns for core_rst_n
+and ctl_rst_n and 10 ns for the lane resets. After core_rst_n the register
+bank holds its reset values, so software must program each network again.
+
+Power
+=====
+
+The block has one supply, VDD and VSS, on an M8 and M9 mesh. The static drop
+limit of the block is 2% of 0.63 V at the slow corner. A chip-level drop adds
+to it, so the chip's own grid budget must leave room for the block's share.
+The standby target is met with both lanes stopped and core_clk running: the
+root clock gates then close every gated branch.
+
+Scan
+====
+
+The block has 11 scan chains on scan_in[10:0] and scan_out[10:0]. Chains 0 to
+7 are clocked by core_clk, chain 8 by fclk_a, chain 9 by fclk_b and chain 10
+by ctl_clk. test_mode bypasses the reset synchronizers and scan_en enables
+shift and opens the clock gates. Both must be held at 0 in function.
+
+Hand-off views
+==============
+
+The following table lists the views that `make handoff` builds.
+
+==============  ====================================================
+View            Content
+==============  ====================================================
+GDS             layout of the block with the kit's cells as instances
+LEF             abstract of the block for chip placement and routing
+Liberty         timing view of the block, one per corner
+Netlist         final Verilog netlist
+SPEF            parasitics extracted from the final layout
+SDC             constraints for the func and shift modes
+==============  ====================================================
