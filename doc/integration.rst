@@ -60,13 +60,13 @@ Hand-off views
 
 The following table lists the views that `make handoff` builds.
 
-==============  ====================================================
+==============  =====================================================
 View            Content
-==============  ====================================================
+==============  =====================================================
 GDS             layout of the block with the kit's cells as instances
 LEF             abstract of the block for chip placement and routing
 Liberty         timing view of the block, one per corner
 Netlist         final Verilog netlist
 SPEF            parasitics extracted from the final layout
 SDC             constraints for the func and shift modes
-==============  ====================================================
+==============  =====================================================

@@ -55,6 +55,11 @@ Each lane carries one network's samples as described in the specification
 after each rising and falling edge of the forwarded clock, measured at the
 pins. The spread of the forwarded clock's arrival at one lane's capture flops
 is at most 25 ps. A lane may stop its clock and restart it between samples.
+The deserializer passes a sample on at the rising edge after its edge 3, and
+the FIFO takes it at the following rising edge, so before the PHY stops the
+clock it must send at least two more full clock cycles after the last edge of
+its last sample, with the frame bit low. A sample sent without them is held
+until the clock restarts, and the 2 us latency bound does not apply to it.
 
 Streams
 =======
@@ -63,7 +68,9 @@ Each network's stream is an AXI4-Stream master without TLAST, TKEEP or
 TUSER. A sample is offered with tvalid high and stays unchanged until it is
 taken in a cycle with tready high. Samples leave in the order in which the
 network's input samples arrived. Input and output delays are 450 ps against
-core_clk. While ``core_rst_n`` is asserted tvalid is low.
+core_clk. Because the reset is synchronized, tvalid falls within three
+core_clk cycles of the assertion of ``core_rst_n`` and stays low until the reset
+has ended, and a sample offered before that may still be taken.
 
 Register port
 =============
@@ -95,20 +102,22 @@ Register map
 ------------
 
 Addresses are word addresses. An unmapped address reads as zero and ignores
-writes. Registers are reset by ``core_rst_n`` alone. The following table lists
+writes, and bits outside a register's fields read as zero. Registers are
+reset by ``core_rst_n`` alone. The following table lists
 the common registers.
 
-=======  ===============  ======  =========  ====================================================
-Addr     Name             Access  Reset      Function
-=======  ===============  ======  =========  ====================================================
-0x00     ID               RO      0x44444301 block identifier
-0x01     BATCH_THRESHOLD  RW      256        [10:0] backlog fill that makes a waiting network
-                                             ready, used as 1 when 0 and as 1024 above 1024
-0x02     SWITCH_COUNT     RO      0          context switches since core reset
-0x03     SWITCH_TIME_MAX  RO      0          [7:0] longest switch, in cycles from the last
-                                             outgoing sample to the first incoming one
-0x04     CONTEXT_VALID    RO      0          [0] network A, [1] network B
-=======  ===============  ======  =========  ====================================================
+=======  ===============  ======  ==========  ====================================================
+Addr     Name             Access  Reset       Function
+=======  ===============  ======  ==========  ====================================================
+0x00     ID               RO      0x44444301  block identifier
+0x01     BATCH_THRESHOLD  RW      256         [10:0] backlog fill that makes a waiting network
+                                              ready, used as 1 when 0 and as 1024 above 1024
+0x02     SWITCH_COUNT     RO      0           context switches since core reset
+0x03     SWITCH_TIME_MAX  RO      0           [7:0] longest switch, in cycles from the last
+                                              outgoing sample (or from the marker, after
+                                              an idle slot) to the first incoming one
+0x04     CONTEXT_VALID    RO      0           [0] network A, [1] network B
+=======  ===============  ======  ==========  ====================================================
 
 Each network has the following registers, at offsets from base 0x10 for
 network A and 0x20 for network B.
@@ -126,7 +135,7 @@ Offset  Name                Access  Reset     Function
                                               [31:16] dropped samples, saturating; a write
                                               of any value clears all
 0x7     FREQ_CHANGE_SAMPLE  RO      0         sample at which the last frequency write took
-                                              effect
+                                              effect; set to 0 by a network reset
 0x8     SAMPLE_COUNT        RO      0         samples issued since the network's last reset
 0x9     RESET_SAMPLE_COUNT  RO      0         SAMPLE_COUNT when the last lane reset or
                                               decimation change took effect

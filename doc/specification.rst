@@ -55,16 +55,16 @@ Clocks
 The block has four clock domains, all asynchronous to each other. The
 following table gives the functional figures.
 
-=========  ========  ====================  ==========  ===============================================
-Clock      Port      Period                Unc. s / h  Tree
-=========  ========  ====================  ==========  ===============================================
-core_clk   core_clk  1.000 ns              30 / 10 ps  balanced, root-level gates, insertion <= 350 ps,
-                                                       skew <= 80 ps
-fclk_a     fclk_a    2.0345 ns, both edges 40 / 10 ps  private tree at the west edge, insertion <= 150
-                                                       ps, spread <= 25 ps at the capture flops
-fclk_b     fclk_b    as fclk_a             40 / 10 ps  as fclk_a
-ctl_clk    ctl_clk   10.0 ns               300 / 10 ps small tree near the north edge
-=========  ========  ====================  ==========  ===============================================
+=========  ========  =====================  ===========  ================================================
+Clock      Port      Period                 Unc. s / h   Tree
+=========  ========  =====================  ===========  ================================================
+core_clk   core_clk  1.000 ns               30 / 10 ps   balanced, root-level gates, insertion <= 350 ps,
+                                                         skew <= 80 ps
+fclk_a     fclk_a    2.0345 ns, both edges  40 / 10 ps   private tree at the west edge, insertion <= 150
+                                                         ps, spread <= 25 ps at the capture flops
+fclk_b     fclk_b    as fclk_a              40 / 10 ps   as fclk_a
+ctl_clk    ctl_clk   10.0 ns                300 / 10 ps  small tree near the north edge
+=========  ========  =====================  ===========  ================================================
 
 Modes
 -----
@@ -196,14 +196,14 @@ output is made on every odd input, so output m is made at input k = 2m+1:
 
 The filter lengths are set by parameter.
 
-=======  ==========================  ===================  ================
-Filter   Taps                        Input rate           Multipliers
-=======  ==========================  ===================  ================
-HB1      ``HB1_TAPS`` (23 planned,   up to 1 per cycle    (N+1)/4 per channel
+=======  ==========================  ====================  ===================
+Filter   Taps                        Input rate            Multipliers
+=======  ==========================  ====================  ===================
+HB1      ``HB1_TAPS`` (23 planned,   up to 1 per cycle     (N+1)/4 per channel
          15 to 31)
-HB2      31                          up to 1 per 2 cycles 4 per channel
-HB3      47                          up to 1 per 4 cycles 3 per channel
-=======  ==========================  ===================  ================
+HB2      31                          up to 1 per 2 cycles  4 per channel
+HB3      47                          up to 1 per 4 cycles  3 per channel
+=======  ==========================  ====================  ===================
 
 A network's decimation selects the filters in use. A filter out of use keeps
 its reset state. The decimation is a property of the network and is set by
@@ -492,19 +492,19 @@ utilization of 52% (cells, taps and macros over the core). Data flows from
 west to east. Network A's macros line the north edge and network B's the
 south edge, mirrored about the horizontal center line.
 
-=====================  ================  ===========================  ================
-Region                 North band (A)    Middle band                  South band (B)
-=====================  ================  ===========================  ================
-West, x 0 to 15 um     backlog A write   lane capture A (upper) and   backlog B write
+=====================  ================  ============================  =================
+Region                 North band (A)    Middle band                   South band (B)
+=====================  ================  ============================  =================
+West, x 0 to 15 um     backlog A write   lane capture A (upper) and    backlog B write
                                          B (lower), fclk trees
-x 15 to 55 um          four 256x32       NCO and mixer                four 256x32
-x 55 to 90 um          logic             HB1                          logic
-x 90 to 125 um         64x256 context    sequencer, root clock gates, 64x256 context
+x 15 to 55 um          four 256x32       NCO and mixer                 four 256x32
+x 55 to 90 um          logic             HB1                           logic
+x 90 to 125 um         64x256 context    sequencer, root clock gates,  64x256 context
                                          HB2, HB3
-x 125 to 170 um        register port     Farrow, timing loop, AGC     core_clk and scan
-                       logic, cfg pins                                pins below
-East, x 170 to 218 um  two 256x64        output logic, stream pins    two 256x64
-=====================  ================  ===========================  ================
+x 125 to 170 um        register port     Farrow, timing loop, AGC      core_clk and scan
+                       logic, cfg pins                                 pins below
+East, x 170 to 218 um  two 256x64        output logic, stream pins     two 256x64
+=====================  ================  ============================  =================
 
 Every macro has its pins on one vertical edge. North-band macros are placed
 MX, with R180 for a facing partner, and south-band macros R0, with MY for a

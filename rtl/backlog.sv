@@ -1,0 +1,211 @@
+// -----------------------------------------------------------------------------
+// backlog.sv : input backlog of one network, four banks
+// -----------------------------------------------------------------------------
+module backlog (
+  input  logic               clk,
+  input  logic               clk_port,
+  input  logic               clk_read,
+  input  logic               reset,
+  input  logic               clear,
+
+  input  logic               in_valid,
+  input  ddc_pkg::lane_iq_t  in_sample,
+  output logic               in_ready,
+
+  input  logic               read_request,
+  output logic               read_valid,
+  output ddc_pkg::lane_iq_t  read_sample,
+
+  output logic [10:0]        level,
+  output logic               write_strobe,
+  output logic               overflow,
+  output logic               port_wake,
+  output logic               read_wake
+);
+
+  // ---------------------------------------------------------------------------
+  // Write and read indices
+  // ---------------------------------------------------------------------------
+  logic [9:0]        write_index;
+  logic [9:0]        request_index;
+  logic [1:0]        write_bank;
+  logic [1:0]        request_bank;
+
+  logic              holding_valid;
+  ddc_pkg::lane_iq_t holding_sample;
+
+  logic              take;
+  logic              full;
+  logic              accept;
+  logic              conflict;
+  logic              launch;
+
+  assign write_bank   = write_index[1:0];
+  assign request_bank = request_index[1:0];
+
+  // The FIFO hands over a sample only while the port clock is running. A held
+  // write always goes out in the next cycle, because reads walk the banks in
+  // order and the next read is to another bank.
+  assign in_ready = port_wake && !holding_valid && !clear;
+  assign take     = in_valid && in_ready;
+  assign full     = level == 11'd1024;
+  assign accept   = take && !full;
+  assign conflict = read_request && request_bank == write_bank;
+  assign launch   = ((accept && !conflict) || holding_valid) && !clear;
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      write_index   <= '0;
+      request_index <= '0;
+      level         <= '0;
+      holding_valid <= 1'b0;
+      write_strobe  <= 1'b0;
+      overflow      <= 1'b0;
+    end else begin
+      if (launch) begin
+        write_index <= write_index + 10'd1;
+      end
+      if (read_request) begin
+        request_index <= request_index + 10'd1;
+      end
+      level         <= level + {10'd0, launch} - {10'd0, read_request};
+      holding_valid <= accept && conflict;
+      write_strobe  <= launch;
+      overflow      <= take && full;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (accept && conflict) begin
+      holding_sample <= in_sample;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank input registers
+  // ---------------------------------------------------------------------------
+  logic [3:0]        bank_enable;
+  logic [3:0]        bank_write;
+  logic [3:0][7:0]   bank_address;
+  logic [3:0][23:0]  bank_data;
+  logic [3:0][31:0]  bank_read_data;
+  ddc_pkg::lane_iq_t write_sample;
+
+  assign write_sample = holding_valid ? holding_sample : in_sample;
+
+  always_ff @(posedge clk_port) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (read_request && request_bank == 2'(bank)) begin
+        bank_address[bank] <= request_index[9:2];
+      end else if (launch && write_bank == 2'(bank)) begin
+        bank_address[bank] <= write_index[9:2];
+        bank_data[bank]    <= write_sample;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (reset) begin
+      bank_enable <= '0;
+      bank_write  <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_enable[bank] <= (read_request && request_bank == 2'(bank)) || (launch && write_bank == 2'(bank));
+        bank_write[bank]  <= launch && write_bank == 2'(bank);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+  sram_256x32 u_bank_0 (
+    .clk          (clk_port),
+    .chip_enable  (bank_enable[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_address[0]),
+    .write_data   ({8'd0, bank_data[0]}),
+    .read_data    (bank_read_data[0])
+  );
+
+  sram_256x32 u_bank_1 (
+    .clk          (clk_port),
+    .chip_enable  (bank_enable[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_address[1]),
+    .write_data   ({8'd0, bank_data[1]}),
+    .read_data    (bank_read_data[1])
+  );
+
+  sram_256x32 u_bank_2 (
+    .clk          (clk_port),
+    .chip_enable  (bank_enable[2]),
+    .write_enable (bank_write[2]),
+    .address      (bank_address[2]),
+    .write_data   ({8'd0, bank_data[2]}),
+    .read_data    (bank_read_data[2])
+  );
+
+  sram_256x32 u_bank_3 (
+    .clk          (clk_port),
+    .chip_enable  (bank_enable[3]),
+    .write_enable (bank_write[3]),
+    .address      (bank_address[3]),
+    .write_data   ({8'd0, bank_data[3]}),
+    .read_data    (bank_read_data[3])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------------------
+  logic       request_first;
+  logic       request_second;
+  logic [1:0] request_first_bank;
+  logic [1:0] request_second_bank;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_first  <= 1'b0;
+      request_second <= 1'b0;
+      read_valid     <= 1'b0;
+    end else begin
+      request_first  <= read_request;
+      request_second <= request_first;
+      read_valid     <= request_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_first_bank  <= request_bank;
+    request_second_bank <= request_first_bank;
+  end
+
+  // The bank select sits between the macros and the issue register. Capturing
+  // each bank first would cost a cycle of the three that the engine allows,
+  // and the select is a single 4:1 level after the 240 ps access.
+  logic [31:0] selected_data;
+
+  assign selected_data = bank_read_data[request_second_bank];
+
+  always_ff @(posedge clk_read) begin
+    read_sample <= selected_data[23:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Wake terms
+  // ---------------------------------------------------------------------------
+  // A read may only be requested while level is not zero, so level keeps the
+  // port gate open one cycle ahead of every request and through the macro
+  // access after it. A held write needs no term of its own: it met a read of
+  // the same bank, so at least three older samples are still stored.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_wake <= 1'b0;
+      read_wake <= 1'b0;
+    end else begin
+      port_wake <= in_valid || level != 11'd0;
+      read_wake <= request_first;
+    end
+  end
+
+endmodule

@@ -1,0 +1,87 @@
+# ==============================================================================
+# dalkey_ddc.toml : sign-off configuration of the flat level
+# ==============================================================================
+include = "signoff/dalkey_ddc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/dalkey_ddc/synth/dalkey_ddc.v"
+odb   = "build/dalkey_ddc/route/final.odb"
+gds   = "build/dalkey_ddc/final/dalkey_ddc.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ctl_rst_n", "lane_a_rst_n", "lane_b_rst_n"]
+modes  = ["func"]
+reason = "each raw reset pin reaches only the asynchronous stages of reset_sync chains in the domains it clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ctl_rst_n", "lane_a_rst_n", "lane_b_rst_n"]
+modes  = ["shift"]
+reason = "test_mode replaces every reset synchronizer output by its pin, so the scan tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_*.write_gray", "u_fifo_*.read_gray", "u_fifo_*.write_reset", "u_fifo_*.error_toggle",
+          "u_cfg_port.request_toggle", "u_cfg_port.done_toggle"]
+reason = "Gray-coded FIFO pointers, the FIFO write-end reset and the handshake toggles, each into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo_*.entries*"]
+reason = "a FIFO entry is read only after the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.hold_*", "u_cfg_port.result_data*"]
+reason = "request fields and read data are held until the synchronized toggle of the other end has been seen"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "held by case analysis in each mode and changed only with the clocks stopped"
+
+# ------------------------------------------------------------------------------
+# Inserted logic
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chain stitching are added by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload"
