@@ -65,7 +65,9 @@ module cfg_port (
 
   // An answer that meets a core reset on its way is not acknowledged. The
   // reset may already have cleared the write, and the request is performed
-  // again after the reset.
+  // again after the reset. The early reset changes with the pin, so the flops
+  // that use finish can go metastable at that one edge. The registered reset
+  // clears them on the next edge.
   assign finish        = busy && done_synced == request_toggle && !ctl_core_reset_early;
 
   always_ff @(posedge ctl_clk) begin

@@ -174,19 +174,27 @@ module dalkey_ddc_tb;
   logic [39:0] file_setup   [MAX_WRITES];
   logic [31:0] file_lengths [4];
 
-  task automatic load_case(input int net, input string name);
+  // A network may run the other lane's stream of a case, with that lane's
+  // register values moved to its own base.
+  task automatic load_case(input int net, input string name, input int source = -1);
     string      prefix;
     string      lane;
     int         index;
     logic [7:0] base;
-    prefix = {cases_dir, "/", name};
-    lane   = (net == 0) ? "_a" : "_b";
+    logic [7:0] source_base;
+    if (source < 0) begin
+      source = net;
+    end
+    prefix      = {cases_dir, "/", name};
+    lane        = (source == 0) ? "_a" : "_b";
+    base        = net_base(net);
+    source_base = net_base(source);
 
     // lengths
     file_lengths = '{default: 32'h0};
     $readmemh({prefix, ".len.hex"}, file_lengths);
-    input_count[net]    = int'(file_lengths[net]);
-    expected_count[net] = int'(file_lengths[2 + net]);
+    input_count[net]    = int'(file_lengths[source]);
+    expected_count[net] = int'(file_lengths[2 + source]);
     if (input_count[net] <= 0 || input_count[net] > MAX_SAMPLES || expected_count[net] <= 0 ||
         expected_count[net] > MAX_SAMPLES) begin
       fail($sformatf("case %s has unusable lengths %0d and %0d", name, input_count[net], expected_count[net]));
@@ -208,7 +216,7 @@ module dalkey_ddc_tb;
     event_count[net] = 0;
     for (index = 0; index < MAX_EVENTS && file_events[index] != '1; index++) begin
       event_sample[net][index]  = int'(file_events[index][71:40]);
-      event_address[net][index] = file_events[index][39:32];
+      event_address[net][index] = file_events[index][39:32] - source_base + base;
       event_data[net][index]    = file_events[index][31:0];
       event_count[net]++;
     end
@@ -216,14 +224,17 @@ module dalkey_ddc_tb;
     // setup writes of this network
     file_setup = '{default: '1};
     $readmemh({prefix, ".cfg.hex"}, file_setup);
-    base = net_base(net);
     setup_count[net] = 0;
     for (index = 0; index < MAX_WRITES && file_setup[index] != '1; index++) begin
-      if (file_setup[index][39:32] < 8'h10 || file_setup[index][39:36] == base[7:4]) begin
+      if (file_setup[index][39:32] < 8'h10) begin
         setup_address[net][setup_count[net]] = file_setup[index][39:32];
-        setup_data[net][setup_count[net]]    = file_setup[index][31:0];
-        setup_count[net]++;
+      end else if (file_setup[index][39:36] == source_base[7:4]) begin
+        setup_address[net][setup_count[net]] = file_setup[index][39:32] - source_base + base;
+      end else begin
+        continue;
       end
+      setup_data[net][setup_count[net]] = file_setup[index][31:0];
+      setup_count[net]++;
     end
     if (setup_count[net] == 0) begin
       fail($sformatf("case %s has no register setup for network %s", name, net_name(net)));
@@ -249,11 +260,15 @@ module dalkey_ddc_tb;
   // ===========================================================================
   realtime lane_phase [2];
   realtime ctl_phase;
+  bit      core_clock_held = 1'b0;
 
+  // A held core clock finishes its high phase and stays low
   task automatic run_core_clock();
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_held) begin
+        core_clk = ~core_clk;
+      end
     end
   endtask
 
@@ -272,9 +287,13 @@ module dalkey_ddc_tb;
   // ===========================================================================
   // Each lane process makes its own forwarded clock so that it can stop it
   // between samples. Data and frame change a quarter period before each edge.
+  // A stop normally follows two full idle clock cycles, which the PHY must send
+  // so that the last sample reaches the FIFO. An abrupt stop leaves them out.
   localparam int RESTART_IDLE_CYCLES = 6;
+  localparam int STOP_IDLE_EDGES     = 4;
 
   bit      lane_running   [2] = '{1'b1, 1'b1};
+  bit      lane_abrupt    [2] = '{1'b0, 1'b0};
   bit      lane_stopped   [2] = '{1'b0, 1'b0};
   bit      lane_hold      [2] = '{1'b0, 1'b0};
   bit      lane_in_sample [2] = '{1'b0, 1'b0};
@@ -293,6 +312,7 @@ module dalkey_ddc_tb;
     bit          rising;
     int          edge_index;
     int          idle_left;
+    int          idle_edges;
     int          fault;
     int          position;
     logic [23:0] word;
@@ -303,6 +323,7 @@ module dalkey_ddc_tb;
     rising     = 1'b1;
     edge_index = -1;
     idle_left  = 0;
+    idle_edges = 0;
     fault      = 0;
     position   = 0;
     word       = 24'h0;
@@ -311,7 +332,8 @@ module dalkey_ddc_tb;
       wait_until(next_edge - quarter);
 
       // stop only between samples
-      if (rising && edge_index < 0 && !lane_running[net]) begin
+      if (rising && edge_index < 0 && !lane_running[net] &&
+          (idle_edges >= STOP_IDLE_EDGES || lane_abrupt[net])) begin
         lane_data[net]    = 6'h0;
         lane_frame[net]   = 1'b0;
         lane_stopped[net] = 1'b1;
@@ -325,7 +347,7 @@ module dalkey_ddc_tb;
       end
 
       // next sample or idle
-      if (rising && edge_index < 0) begin
+      if (rising && edge_index < 0 && lane_running[net]) begin
         fault = 0;
         if (probe_armed[net] && next_edge > probe_after[net]) begin
           probe_armed[net] = 1'b0;
@@ -383,6 +405,9 @@ module dalkey_ddc_tb;
         fault      = 0;
       end else if (edge_index >= 0) begin
         edge_index = (edge_index == 3) ? -1 : edge_index + 1;
+        idle_edges = 0;
+      end else begin
+        idle_edges++;
       end
       lane_in_sample[net] = (edge_index >= 0);
     end
@@ -450,8 +475,13 @@ module dalkey_ddc_tb;
   bit          streams_quiet      = 1'b0;
   int          core_reset_cycles  = 0;
 
+  // The core reset reaches the stream through its synchronizer, so tvalid may
+  // still be high, and a sample taken, at the first three edges after it is
+  // asserted.
+  localparam int TVALID_RESET_CYCLES = 3;
+
   function automatic void stream_cycle(input int net, input logic valid, input logic [31:0] data);
-    if (core_reset_cycles >= 4 && valid) begin
+    if (core_reset_cycles > TVALID_RESET_CYCLES && valid) begin
       fail($sformatf("stream %s offers a sample during core reset", net_name(net)));
     end
     if (streams_quiet && valid) begin
@@ -485,6 +515,7 @@ module dalkey_ddc_tb;
   int  expected_next   [2] = '{0, 0};
   int  trigger_base    [2] = '{0, 0};
   bit  latency_limited [2] = '{1'b1, 1'b1};
+  int  latency_exempt  [2] = '{-1, -1};
   real worst_latency        = 0.0;
 
   // samples sent since the last network reset
@@ -523,7 +554,7 @@ module dalkey_ddc_tb;
                        label, expected_index, net_name(net), trigger, network_sent(net)));
       end
       latency = received_time[net][received_index] - sent_time[net][trigger_base[net] + trigger];
-      if (latency_limited[net]) begin
+      if (latency_limited[net] && trigger_base[net] + trigger != latency_exempt[net]) begin
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
@@ -578,6 +609,17 @@ module dalkey_ddc_tb;
                      net_name(net), got, issued, wanted));
     end
     compare_outputs(net, wanted, label);
+  endfunction
+
+  // first trigger at or after `from` among the unchecked outputs
+  function automatic int next_trigger(input int net, input int from);
+    for (int index = expected_next[net]; index < expected_count[net]; index++) begin
+      if (trigger_of(net, index) >= from) begin
+        return trigger_of(net, index);
+      end
+    end
+    fail($sformatf("stream %s has no output triggered at or after sample %0d", net_name(net), from));
+    return -1;
   endfunction
 
   task automatic wait_outputs(input int net, input int issued);
@@ -820,8 +862,9 @@ module dalkey_ddc_tb;
         expect_register(net_reg(net, NET_RESET_SAMPLE_COUNT), sample - trigger_base[net],
                         {label, ", RESET_SAMPLE_COUNT"});
         expect_context_valid(net, 1'b0, label);
+        expect_register(net_reg(net, NET_FREQ_CHANGE_SAMPLE), 0, {label, ", FREQ_CHANGE_SAMPLE"});
         trigger_base[net]         = sample;
-        freq_change_expected[net] = -1;
+        freq_change_expected[net] = 0;
       end
       decimation_value[net] = data[1:0];
     end else if (address == net_reg(net, NET_NCO_FREQ)) begin
@@ -882,6 +925,8 @@ module dalkey_ddc_tb;
     lane_reset_pulse(net, MIN_LANE_RESET_NS + 10);
     #60;
     restart_stream(net);
+    expect_register(net_reg(net, NET_FREQ_CHANGE_SAMPLE), 0, "FREQ_CHANGE_SAMPLE after a lane reset");
+    freq_change_expected[net] = 0;
   endtask
 
   // core reset with both lanes idle
@@ -1159,41 +1204,50 @@ module dalkey_ddc_tb;
   // ===========================================================================
   // Test: backpressure
   // ===========================================================================
-  task automatic test_backpressure();
+  // The stream of `net` is held off with its lane at full rate until the
+  // backlog overflows, and the lane then stops. The backlog keeps its oldest
+  // 1,024 samples and counts the newer ones as dropped.
+  task automatic overflow_held_stream(input int net, output int stored_end);
     logic [31:0] value;
     logic [31:0] status;
     int          issued;
-    int          stored_end;
     int          dropped;
+    string       label;
 
-    // A is held off with both lanes at full rate. B must not lose a sample, and
-    // A keeps its oldest 1,024 samples and counts the newer ones as dropped.
-    step = "backpressure overflow";
-    program_case("pressure");
-    latency_limited[0] = 1'b0;
-    ready_mode[0]      = READY_LOW;
-    send_limit[0]      = input_count[0];
-    send_limit[1]      = input_count[1];
+    label = {"backpressure overflow, network ", net_name(net)};
+    latency_limited[net] = 1'b0;
+    ready_mode[net]      = READY_LOW;
+    send_limit[net]      = input_count[net];
     do begin
       #500;
-      read_network(0, NET_STATUS, status);
-      if (send_next[0] >= input_count[0] && !status[0]) begin
-        fail("network A never overflowed with its stream held off");
+      read_network(net, NET_STATUS, status);
+      if (send_next[net] >= input_count[net] && !status[0]) begin
+        fail({label, ": no overflow with the stream held off"});
       end
     end while (!status[0]);
-    send_until(0, send_next[0] + 40);
-    send_limit[0] = send_next[0];
+    send_until(net, send_next[net] + 40);
+    send_limit[net] = send_next[net];
     core_cycles(200);
 
-    read_network(0, NET_SAMPLE_COUNT, value);
+    read_network(net, NET_SAMPLE_COUNT, value);
     issued = int'(value);
     #500;
-    expect_register(net_reg(0, NET_SAMPLE_COUNT), issued, "backpressure, SAMPLE_COUNT A while held off");
-    expect_register(net_reg(0, NET_BACKLOG_LEVEL), BACKLOG_SAMPLES, "backpressure, BACKLOG_LEVEL A");
+    expect_register(net_reg(net, NET_SAMPLE_COUNT), issued, {label, ", SAMPLE_COUNT while held off"});
+    expect_register(net_reg(net, NET_BACKLOG_LEVEL), BACKLOG_SAMPLES, {label, ", BACKLOG_LEVEL"});
     stored_end = issued + BACKLOG_SAMPLES;
-    dropped    = send_next[0] - stored_end;
-    expect_status(0, (32'(dropped) << 16) | STATUS_OVERFLOW, "backpressure overflow");
-    note($sformatf("network A issued %0d, stored to %0d, dropped %0d", issued, stored_end, dropped));
+    dropped    = network_sent(net) - stored_end;
+    expect_status(net, (32'(dropped) << 16) | STATUS_OVERFLOW, label);
+    note($sformatf("%s: issued %0d, stored to %0d, dropped %0d", label, issued, stored_end, dropped));
+  endtask
+
+  task automatic test_backpressure();
+    int stored_end;
+
+    // A is held off with both lanes at full rate, and B must not lose a sample
+    step = "backpressure overflow";
+    program_case("pressure");
+    send_limit[1] = input_count[1];
+    overflow_held_stream(0, stored_end);
 
     step = "backpressure, network B";
     run_stream(1, input_count[1], "backpressure, network B");
@@ -1230,6 +1284,25 @@ module dalkey_ddc_tb;
     stream_both(800, 800, "backpressure random");
     expect_status(0, 0, "backpressure random");
     expect_status(1, 0, "backpressure random");
+
+    // B held off with lane A's stream, while A runs its own
+    step = "backpressure overflow, network B";
+    ready_mode      = '{READY_ALWAYS, READY_ALWAYS};
+    latency_limited = '{1'b1, 1'b1};
+    load_case(1, "pressure", 0);
+    lane_reset_quiet(0);
+    lane_reset_quiet(1);
+    program_network(1);
+    send_limit[0] = input_count[0];
+    overflow_held_stream(1, stored_end);
+    ready_mode[1] = READY_ALWAYS;
+    wait_outputs(1, stored_end);
+    core_cycles(500);
+    check_outputs(1, stored_end, "backpressure release, network B");
+    drain_and_check(0, "backpressure overflow of B, network A");
+    expect_status(0, 0, "backpressure overflow of B, network A");
+    write_register(net_reg(1, NET_STATUS), random_word());
+    expect_status(1, 0, "backpressure, STATUS B cleared");
   endtask
 
   // ===========================================================================
@@ -1301,9 +1374,46 @@ module dalkey_ddc_tb;
       expect_register(net_reg(net, NET_STATUS), 0, "STATUS");
     end
 
+    access_with_core_clock_stopped();
+
     step = "core reset of the register bank";
     core_reset_quiet();
     check_reset_values("after core reset");
+  endtask
+
+  // A write and then a read are made with core_clk stopped. The core performs
+  // them, so neither may be acknowledged before the clock restarts.
+  localparam real CORE_STOP_NS = 300.0;
+
+  task automatic access_with_core_clock_stopped();
+    logic [31:0] value;
+    realtime     ack_time;
+    realtime     restart_time;
+    bit          dropped;
+
+    step = "register access with core_clk stopped";
+    for (int round = 0; round < 2; round++) begin
+      @(negedge core_clk);
+      core_clock_held = 1'b1;
+      fork
+        register_access(round == 1 ? 1'b0 : 1'b1, round == 1 ? REG_ID : REG_BATCH_THRESHOLD, 32'd123, 1'b0,
+                        value, ack_time, dropped);
+        begin
+          #(CORE_STOP_NS);
+          restart_time    = $realtime;
+          core_clock_held = 1'b0;
+        end
+      join
+      if (ack_time < restart_time) begin
+        fail($sformatf("%s: acknowledged at %0.1f ns, core_clk restarted at %0.1f ns", step, ack_time,
+                       restart_time));
+      end
+    end
+    if (value != ID_VALUE) begin
+      fail($sformatf("%s: ID reads %08h", step, value));
+    end
+    expect_register(REG_BATCH_THRESHOLD, 123, step);
+    write_register(REG_BATCH_THRESHOLD, BATCH_THRESHOLD_RESET);
   endtask
 
   // Network A runs with a wrong frequency, the register is then set right and
@@ -1391,11 +1501,29 @@ module dalkey_ddc_tb;
     lane_reset_quiet(1);
     send_limit[0] = input_count[0];
     change_at = random_range(100, 200);
+
+    // A write of the unchanged frequency while A is served latches a sample
+    // and moves no output.
+    do begin
+      #50;
+      read_network(0, NET_SAMPLE_COUNT, value);
+    end while (value == 0);
+    issued = int'(value);
+    write_register(net_reg(0, NET_NCO_FREQ), setup_value(0, NET_NCO_FREQ));
+    if (change_at < send_next[0] + 30) begin
+      change_at = send_next[0] + 30;
+    end
     wait_sent(0, change_at);
+    read_network(0, NET_FREQ_CHANGE_SAMPLE, value);
+    if (int'(value) < issued || int'(value) > network_sent(0) || value == 0) begin
+      fail($sformatf("FREQ_CHANGE_SAMPLE %0d outside %0d to %0d", value, issued, network_sent(0)));
+    end
+
     write_register(net_reg(0, NET_DECIMATION), 32'h1);
     send_limit[0] = send_next[0];
     read_network(0, NET_RESET_SAMPLE_COUNT, value);
     reset_count = int'(value);
+    expect_register(net_reg(0, NET_FREQ_CHANGE_SAMPLE), 0, "decimation write in traffic, FREQ_CHANGE_SAMPLE");
     note($sformatf("decimation write in traffic: reset after %0d samples", reset_count));
     if (reset_count > network_sent(0)) begin
       fail($sformatf("RESET_SAMPLE_COUNT %0d with %0d samples sent", reset_count, network_sent(0)));
@@ -1483,6 +1611,51 @@ module dalkey_ddc_tb;
     end
   endtask
 
+  // In test mode each reset pin drives its logic without the synchronizers.
+  // With the pins released the block must work as in function, and each pin
+  // must still clear its own logic.
+  task automatic test_mode_resets();
+    step = "test mode";
+    load_case(0, "short_b");
+    load_case(1, "short_b");
+    lane_reset_quiet(0);
+    lane_reset_quiet(1);
+    @(negedge ctl_clk);
+    test_mode = 1'b1;
+    program_network(0);
+    program_network(1);
+    stream_both(input_count[0], input_count[1], "test mode");
+    expect_context_valid(0, 1'b1, "test mode");
+    expect_context_valid(1, 1'b1, "test mode");
+
+    step = "test mode, lane resets";
+    for (int net = 0; net < 2; net++) begin
+      lane_reset_pulse(net, MIN_LANE_RESET_NS);
+      #60;
+      restart_stream(net);
+      expect_context_valid(net, 1'b0, step);
+      expect_register(net_reg(net, NET_SAMPLE_COUNT), 0, step);
+    end
+
+    step = "test mode, ctl reset";
+    write_register(REG_BATCH_THRESHOLD, 32'd99);
+    expect_register(REG_BATCH_THRESHOLD, 99, step);
+    ctl_reset_pulse(MIN_CTL_RESET_NS);
+    if (cfg_rdata != 32'h0) begin
+      fail($sformatf("%s: cfg_rdata %08h after the reset", step, cfg_rdata));
+    end
+
+    step = "test mode, core reset";
+    core_reset_pulse(MIN_CORE_RESET_NS);
+    #20;
+    expect_register(REG_BATCH_THRESHOLD, BATCH_THRESHOLD_RESET, step);
+    expect_register(net_reg(1, NET_DECIMATION), 0, step);
+
+    @(negedge ctl_clk);
+    test_mode = 1'b0;
+    core_reset_quiet();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     realtime     ack_time;
@@ -1546,6 +1719,8 @@ module dalkey_ddc_tb;
     stream_both(input_count[0], input_count[1], "after core reset");
     expect_status(0, 0, "after core reset");
     expect_status(1, 0, "after core reset");
+
+    test_mode_resets();
   endtask
 
   // ===========================================================================
@@ -1763,6 +1938,25 @@ module dalkey_ddc_tb;
     start_lane_clock(net);
   endtask
 
+  // The clock stops right after the last edge of a sample that makes an
+  // output, so the sample waits in the deserializer for the whole stop. Its
+  // output has no latency limit but must still be exact.
+  task automatic abrupt_lane_stop(input int net, input int from, input real length);
+    logic [31:0] value;
+    int          last;
+    last = trigger_base[net] + next_trigger(net, from - trigger_base[net]);
+    wait_sent(net, last + 1);
+    latency_exempt[net] = last;
+    lane_abrupt[net]    = 1'b1;
+    stop_lane_clock(net);
+    lane_abrupt[net] = 1'b0;
+    #(length);
+    read_network(net, NET_SAMPLE_COUNT, value);
+    note($sformatf("lane %s stopped abruptly after sample %0d, %0d samples issued", net_name(net), last,
+                   value));
+    start_lane_clock(net);
+  endtask
+
   task automatic test_lane_clock();
     logic [31:0] value;
     int          reset_count;
@@ -1776,6 +1970,7 @@ module dalkey_ddc_tb;
       begin
         pause_lane_clock(0, 300, 150.0);
         pause_lane_clock(0, 900, random_real(400.0, 900.0));
+        abrupt_lane_stop(0, 1200, LATENCY_LIMIT_NS + 300.0);
         pause_lane_clock(0, 1700, 1600.0);
         pause_lane_clock(0, 2500, random_real(20.0, 60.0));
       end
@@ -1786,6 +1981,7 @@ module dalkey_ddc_tb;
     join
     expect_status(0, 0, "lane clocks stopping");
     expect_status(1, 0, "lane clocks stopping");
+    latency_exempt[0] = -1;
 
     // lane reset with its clock stopped
     step = "lane reset with its clock stopped";
@@ -1825,6 +2021,73 @@ module dalkey_ddc_tb;
     check_outputs(net, network_sent(net), label);
   endtask
 
+  // Switch count bounds with BATCH_THRESHOLD 0 (used as 1) and both lanes at
+  // full rate. The waiting network is ready once it holds one sample. The
+  // active one starts its slice with about 20 samples, drains them at one a
+  // cycle while it gains one per 4.07 cycles, and is empty well before the
+  // 64-cycle minimum. Its slice then ends within a few cycles of the minimum,
+  // so every slice is 64 to at most 80 cycles long. SWITCH_COUNT must rise by:
+  //   at least overlap of both lanes / 80 cycles - 2
+  //   at most  time between two reads / 64 cycles + 2
+  localparam int FULL_RATE_SAMPLES   = 600;
+  localparam int LONGEST_FULL_SLICE  = 80;
+  localparam int SHORTEST_SLICE      = 64;
+  localparam int SWITCH_READ_MARGIN  = 2;
+
+  task automatic full_rate_switching();
+    logic [31:0] value;
+    logic [31:0] level [2];
+    realtime     ack_time;
+    bit          dropped;
+    bit          sending;
+    int          first_count;
+    int          last_count;
+    realtime     last_time;
+    realtime     overlap_start;
+    realtime     overlap_end;
+    int          minimum;
+    int          maximum;
+
+    step = "full rate switching";
+    lane_reset_quiet(0);
+    lane_reset_quiet(1);
+    read_register(REG_SWITCH_COUNT, value);
+    first_count = int'(value);
+    last_count  = first_count;
+    last_time   = $realtime;
+    sending     = 1'b1;
+    fork
+      begin
+        stream_both(FULL_RATE_SAMPLES, FULL_RATE_SAMPLES, "full rate switching");
+        sending = 1'b0;
+      end
+      while (sending) begin
+        register_access(1'b0, REG_SWITCH_COUNT, 32'h0, 1'b0, value, ack_time, dropped);
+        read_network(0, NET_BACKLOG_LEVEL, level[0]);
+        read_network(1, NET_BACKLOG_LEVEL, level[1]);
+        note($sformatf("full rate switching: SWITCH_COUNT %0d, backlog A %0d, B %0d", value, level[0],
+                       level[1]));
+        maximum = $rtoi((ack_time - last_time) / (core_period * SHORTEST_SLICE)) + SWITCH_READ_MARGIN;
+        if (int'(value) - last_count > maximum) begin
+          fail($sformatf("full rate switching: SWITCH_COUNT rose by %0d in %0.1f ns, at most %0d possible",
+                         int'(value) - last_count, ack_time - last_time, maximum));
+        end
+        last_count = int'(value);
+        last_time  = ack_time;
+        #200;
+      end
+    join
+
+    overlap_start = (sent_time[0][0] > sent_time[1][0]) ? sent_time[0][0] : sent_time[1][0];
+    overlap_end   = sent_time[0][FULL_RATE_SAMPLES - 1];
+    if (sent_time[1][FULL_RATE_SAMPLES - 1] < overlap_end) begin
+      overlap_end = sent_time[1][FULL_RATE_SAMPLES - 1];
+    end
+    minimum = $rtoi((overlap_end - overlap_start) / (core_period * LONGEST_FULL_SLICE)) - SWITCH_READ_MARGIN;
+    note($sformatf("full rate switching: lanes overlap for %0.1f ns", overlap_end - overlap_start));
+    check_switch_registers(first_count + minimum, "full rate switching");
+  endtask
+
   task automatic test_switching();
     logic [31:0] value;
 
@@ -1862,11 +2125,7 @@ module dalkey_ddc_tb;
     send_limit[0] = send_next[0];
     drain_and_check(0, "odd output count, network A");
 
-    // full rate switching
-    step = "full rate switching";
-    read_register(REG_SWITCH_COUNT, value);
-    stream_both(input_count[0], input_count[1], "full rate switching");
-    check_switch_registers(int'(value) + 10, "full rate switching");
+    full_rate_switching();
     expect_status(0, 0, "switching");
     expect_status(1, 0, "switching");
 
