@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 
 DESIGN   := dalkey_ddc
 BUILD    := build/$(DESIGN)
-HB1_TAPS ?= 23
+HB1_TAPS ?= 15
 THREADS  ?= 8
 
 # Sources in the order of design.json, packages first without it

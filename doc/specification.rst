@@ -194,13 +194,15 @@ output is made on every odd input, so output m is made at input k = 2m+1:
 
 ``y[m] = sat_16(rnd_17(sum over j of h[j] * x[2m+1-j]))``
 
-The filter lengths are set by parameter.
+The filter lengths are set by parameter. HB1_TAPS may be 15 to 31. It was
+planned at 23 and is set to 15, the value nearest the planned size, after the
+first synthesis (run record of the first netlist). Throughput does not depend
+on it.
 
 =======  ==========================  ====================  ===================
 Filter   Taps                        Input rate            Multipliers
 =======  ==========================  ====================  ===================
-HB1      ``HB1_TAPS`` (23 planned,   up to 1 per cycle     (N+1)/4 per channel
-         15 to 31)
+HB1      ``HB1_TAPS``, 15            up to 1 per cycle     (N+1)/4 per channel
 HB2      31                          up to 1 per 2 cycles  4 per channel
 HB3      47                          up to 1 per 4 cycles  3 per channel
 =======  ==========================  ====================  ===================
@@ -353,7 +355,7 @@ pipeline position, as cycles after the sample leaves the issue register.
 ==================  ========  =================  ==================
 Unit                Input at  State last used    Output at
 ==================  ========  =================  ==================
-NCO and mixer       0         0                  8
+NCO and mixer       0         1                  8
 HB1                 8         10                 16
 HB2 (or bypass)     16        18                 26
 HB3 (or bypass)     26        30                 38

@@ -99,7 +99,8 @@ gui::show [join [list \
     "gui::fit" \
     "gui::set_display_controls {Nets/Power} visible false" \
     "gui::set_display_controls {Nets/Ground} visible false" \
-    "save_image -resolution 0.25 $out_dir/$design.png"] "; "] false
+    "save_image -resolution 0.25 $out_dir/$design.png" \
+    "save_image -resolution 0.6 $out_dir/${design}_small.png"] "; "] false
 if {![file exists $out_dir/$design.png]} {
     error "no picture written"
 }

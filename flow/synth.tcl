@@ -22,6 +22,12 @@ hierarchy -check -top $design
 # Clock gates and macros have no outputs that the logic can see through
 setattr -set keep 1 t:ICG* t:fakeram*
 
+# Replicated registers drive one local group of loads each. Flat synthesis
+# would merge the equal copies back into one flop that drives the whole
+# engine, so they are kept.
+yosys proc
+setattr -set keep 1 w:*replica* %ci1:+\$dff\[Q\] t:\$dff %i
+
 # -----------------------------------------------------------------------------
 # Generic synthesis
 # -----------------------------------------------------------------------------

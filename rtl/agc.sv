@@ -10,6 +10,7 @@ module agc
   input  logic             in_valid,
   input  logic             in_net,
   input  iq_t              in_sample,
+  input  logic             in_early_net,
 
   input  logic [1:0][15:0] agc_target,
   input  logic [1:0][4:0]  agc_ka,
@@ -28,24 +29,39 @@ module agc
   typedef logic signed [15:0] value_t;
   typedef logic signed [24:0] partial_t;
 
+  // Control registers that would reach more than about 32 flops are copied,
+  // one copy per group of loads, each named *_replica. Synthesis keeps such
+  // registers apart but still folds equal bits within one vector register,
+  // so no copy holds the same bit twice. A copy has no reset, because the
+  // registers it follows are reset one or two cycles earlier.
+
   // ---------------------------------------------------------------------------
   // Context registers
   // ---------------------------------------------------------------------------
+  // Restores: gain and pointers, power, then the queue in four pairs of
+  // entries. Saves: six 32-bit groups of the word.
   logic         context_hit;
-  logic         context_pending;
   logic [183:0] context_restored;
+  logic [5:0]   restore;
+  logic [5:0]   save;
 
   assign context_hit = context_load && context_word == 5'(WORD_AGC);
 
   always_ff @(posedge clk) begin
-    if (reset)
-      context_pending <= 1'b0;
-    else
-      context_pending <= context_hit;
+    context_restored <= context_restore;
   end
 
-  always_ff @(posedge clk) begin
-    context_restored <= context_restore;
+  for (genvar group = 0; group < 6; group++) begin : g_context
+    logic restore_replica;
+    logic save_replica;
+
+    always_ff @(posedge clk) begin
+      restore_replica <= context_hit;
+      save_replica    <= context_hit;
+    end
+
+    assign restore[group] = restore_replica;
+    assign save[group]    = save_replica;
   end
 
   // ---------------------------------------------------------------------------
@@ -55,28 +71,61 @@ module agc
   // four bits wide, so a full queue reads as a write pointer 8 ahead.
   value_t [AGC_DELAY-1:0] queue;
   logic [3:0]             read_pointer;
+  logic [3:0]             read_next;
   logic [3:0]             write_pointer;
   logic                   error_valid;
   value_t                 error;
 
   always_ff @(posedge clk) begin
-    if (context_pending)
-      queue <= context_restored[F17_QUEUE +: 128];
-    else if (error_valid)
-      queue[write_pointer[2:0]] <= error;
+    for (int entry = 0; entry < AGC_DELAY; entry++) begin
+      if (restore[2 + entry / 2])
+        queue[entry] <= context_restored[F17_QUEUE + 16 * entry +: 16];
+      else if (error_valid && write_pointer[2:0] == 3'(entry))
+        queue[entry] <= error;
+    end
   end
 
+  always_comb begin
+    read_next = read_pointer;
+    if (restore[0])
+      read_next = context_restored[F17_ERR_RD +: 4];
+    else if (in_valid)
+      read_next = read_pointer + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    read_pointer <= read_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore[0])
+      write_pointer <= context_restored[F17_ERR_WR +: 4];
+    else if (error_valid)
+      write_pointer <= write_pointer + 4'd1;
+  end
+
+  // Each byte of the head has its own copy of the read pointer
   value_t head;
 
-  assign head = queue[read_pointer[2:0]];
+  for (genvar part = 0; part < 2; part++) begin : g_head
+    logic [2:0] read_replica;
+
+    always_ff @(posedge clk) begin
+      read_replica <= read_next[2:0];
+    end
+
+    assign head[8 * part +: 8] = queue[read_replica][8 * part +: 8];
+  end
 
   // ---------------------------------------------------------------------------
   // Gain update
   // ---------------------------------------------------------------------------
   // The gain step is shifted at the input and added in the next cycle. The
   // next output of the network reads the gain two cycles later at the
-  // earliest, because HB1 always decimates by two.
+  // earliest, because HB1 always decimates by two. The shift of the input
+  // sample's network is selected one cycle ahead.
   logic               gain_update;
+  logic [4:0]         gain_shift;
   value_t             gain_step;
   logic [15:0]        gain;
   logic signed [17:0] gain_sum;
@@ -90,7 +139,8 @@ module agc
   end
 
   always_ff @(posedge clk) begin
-    gain_step <= head >>> agc_kg[in_net];
+    gain_shift <= agc_kg[in_early_net];
+    gain_step  <= head >>> gain_shift;
   end
 
   always_comb begin
@@ -108,25 +158,28 @@ module agc
   logic [31:0] power_next;
 
   always_ff @(posedge clk) begin
-    if (context_pending) begin
-      gain          <= context_restored[F17_GAIN +: 16];
-      power         <= context_restored[F17_POWER +: 32];
-      read_pointer  <= context_restored[F17_ERR_RD +: 4];
-      write_pointer <= context_restored[F17_ERR_WR +: 4];
-    end else begin
-      if (in_valid)
-        read_pointer <= read_pointer + 4'd1;
-      if (gain_update)
-        gain <= gain_next;
-      if (power_valid)
-        power <= power_next;
-      if (error_valid)
-        write_pointer <= write_pointer + 4'd1;
-    end
+    if (restore[0])
+      gain <= context_restored[F17_GAIN +: 16];
+    else if (gain_update)
+      gain <= gain_next;
   end
 
   always_ff @(posedge clk) begin
-    context_save <= context_pending ? {write_pointer, read_pointer, queue, power, gain} : '0;
+    if (restore[1])
+      power <= context_restored[F17_POWER +: 32];
+    else if (power_valid)
+      power <= power_next;
+  end
+
+  // Save register
+  logic [183:0] save_image;
+
+  assign save_image = {write_pointer, read_pointer, queue, power, gain};
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 5; group++)
+      context_save[32 * group +: 32] <= save[group] ? save_image[32 * group +: 32] : '0;
+    context_save[183:160] <= save[5] ? save_image[183:160] : '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -152,11 +205,24 @@ module agc
     quadrature_gain   <= gain;
   end
 
+  // Operand selects: sample, gain
+  logic [1:0] hold;
+
+  for (genvar operand = 0; operand < 2; operand++) begin : g_hold
+    logic quadrature_replica;
+
+    always_ff @(posedge clk) begin
+      quadrature_replica <= in_valid;
+    end
+
+    assign hold[operand] = quadrature_replica;
+  end
+
   value_t      operand_sample;
   logic [15:0] operand_gain;
 
-  assign operand_sample = quadrature_pending ? quadrature_sample : in_sample.i;
-  assign operand_gain   = quadrature_pending ? quadrature_gain : gain;
+  assign operand_sample = hold[0] ? quadrature_sample : in_sample.i;
+  assign operand_gain   = hold[1] ? quadrature_gain : gain;
 
   // The unsigned gain is split into bytes, each taken as unsigned
   logic     partial_valid;
@@ -237,7 +303,13 @@ module agc
   // Power estimate
   // ---------------------------------------------------------------------------
   // The squares share one multiplier too, I taken from the Q register while
-  // it still holds I.
+  // it still holds I. The low-byte product reads a copy of that register.
+  value_t square_replica;
+
+  always_ff @(posedge clk) begin
+    square_replica <= saturated;
+  end
+
   logic     square_partial_valid;
   logic     square_partial_quadrature;
   logic     square_partial_net;
@@ -254,7 +326,7 @@ module agc
   always_ff @(posedge clk) begin
     square_partial_quadrature <= result_quadrature;
     square_partial_net        <= result_net;
-    square_low                <= result_q * $signed({1'b0, result_q[7:0]});
+    square_low                <= square_replica * $signed({1'b0, square_replica[7:0]});
     square_high               <= result_q * $signed(result_q[15:8]);
   end
 
@@ -294,12 +366,32 @@ module agc
     magnitude     <= square_i + square;
   end
 
+  // Shift of the network, one copy for each half of the change
+  logic [1:0][4:0] power_shift;
+
+  for (genvar half = 0; half < 2; half++) begin : g_power_shift
+    logic [4:0] shift_replica;
+
+    always_ff @(posedge clk) begin
+      shift_replica <= agc_ka[square_net];
+    end
+
+    assign power_shift[half] = shift_replica;
+  end
+
   // The power register is read here and written in the next cycle. Outputs of
   // one network are at least two cycles apart, so the next output reads the
   // updated value.
   logic               change_valid;
   logic               change_net;
   logic signed [32:0] change;
+  logic signed [32:0] power_difference;
+  logic [16:0]        change_low;
+  logic [15:0]        change_high;
+
+  assign power_difference = $signed({1'b0, magnitude}) - $signed({1'b0, power});
+  assign change_low       = 17'(power_difference >>> power_shift[0]);
+  assign change_high      = 16'((power_difference >>> power_shift[1]) >>> 17);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -310,7 +402,7 @@ module agc
 
   always_ff @(posedge clk) begin
     change_net <= magnitude_net;
-    change     <= ($signed({1'b0, magnitude}) - $signed({1'b0, power})) >>> agc_ka[magnitude_net];
+    change     <= {change_high, change_low};
   end
 
   assign power_valid = change_valid;
@@ -319,8 +411,9 @@ module agc
   // ---------------------------------------------------------------------------
   // Loop error
   // ---------------------------------------------------------------------------
+  // The target of the network is selected one stage ahead
   logic               target_valid;
-  logic               target_net;
+  logic [15:0]        target;
   logic signed [16:0] target_difference;
 
   always_ff @(posedge clk) begin
@@ -331,10 +424,10 @@ module agc
   end
 
   always_ff @(posedge clk) begin
-    target_net <= change_net;
+    target <= agc_target[change_net];
   end
 
-  assign target_difference = $signed({1'b0, agc_target[target_net]}) - $signed({1'b0, power[31:16]});
+  assign target_difference = $signed({1'b0, target}) - $signed({1'b0, power[31:16]});
 
   always_ff @(posedge clk) begin
     if (reset)

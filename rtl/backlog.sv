@@ -17,6 +17,7 @@ module backlog (
   output ddc_pkg::lane_iq_t  read_sample,
 
   output logic [10:0]        level,
+  output logic               not_empty,
   output logic               write_strobe,
   output logic               overflow,
   output logic               port_wake,
@@ -53,11 +54,29 @@ module backlog (
   assign conflict = read_request && request_bank == write_bank;
   assign launch   = ((accept && !conflict) || holding_valid) && !clear;
 
+  // The request arrives late from the scheduler, so it only selects between
+  // counts formed in advance.
+  logic [10:0] level_up;
+  logic [10:0] level_down;
+  logic [10:0] level_next;
+
+  assign level_up   = level + 11'd1;
+  assign level_down = level - 11'd1;
+
+  always_comb begin
+    case ({launch, read_request})
+      2'b10:   level_next = level_up;
+      2'b01:   level_next = level_down;
+      default: level_next = level;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       write_index   <= '0;
       request_index <= '0;
       level         <= '0;
+      not_empty     <= 1'b0;
       holding_valid <= 1'b0;
       write_strobe  <= 1'b0;
       overflow      <= 1'b0;
@@ -68,7 +87,8 @@ module backlog (
       if (read_request) begin
         request_index <= request_index + 10'd1;
       end
-      level         <= level + {10'd0, launch} - {10'd0, read_request};
+      level         <= level_next;
+      not_empty     <= launch || (level > {10'd0, read_request});
       holding_valid <= accept && conflict;
       write_strobe  <= launch;
       overflow      <= take && full;
@@ -160,35 +180,43 @@ module backlog (
   // ---------------------------------------------------------------------------
   logic       request_first;
   logic       request_second;
+  logic       request_third;
   logic [1:0] request_first_bank;
   logic [1:0] request_second_bank;
+  logic [1:0] request_third_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_first  <= 1'b0;
       request_second <= 1'b0;
+      request_third  <= 1'b0;
       read_valid     <= 1'b0;
     end else begin
       request_first  <= read_request;
       request_second <= request_first;
-      read_valid     <= request_second;
+      request_third  <= request_second;
+      read_valid     <= request_third;
     end
   end
 
   always_ff @(posedge clk) begin
     request_first_bank  <= request_bank;
     request_second_bank <= request_first_bank;
+    request_third_bank  <= request_second_bank;
   end
 
-  // The bank select sits between the macros and the issue register. Capturing
-  // each bank first would cost a cycle of the three that the engine allows,
-  // and the select is a single 4:1 level after the 240 ps access.
-  logic [31:0] selected_data;
-
-  assign selected_data = bank_read_data[request_second_bank];
+  // Every bank's read data is captured, because only one bank was read and
+  // the select a cycle later picks it out
+  logic [3:0][23:0] bank_sample;
 
   always_ff @(posedge clk_read) begin
-    read_sample <= selected_data[23:0];
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_sample[bank] <= 24'(bank_read_data[bank]);
+    end
+  end
+
+  always_ff @(posedge clk_read) begin
+    read_sample <= bank_sample[request_third_bank];
   end
 
   // ---------------------------------------------------------------------------
@@ -204,7 +232,7 @@ module backlog (
       read_wake <= 1'b0;
     end else begin
       port_wake <= in_valid || level != 11'd0;
-      read_wake <= request_first;
+      read_wake <= request_first || request_second;
     end
   end
 

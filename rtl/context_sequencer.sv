@@ -20,9 +20,10 @@ module context_sequencer
   input  logic [1:0]            read_valid,
   input  lane_iq_t [1:0]        read_sample,
   input  logic [1:0][10:0]      backlog_level,
+  input  logic [1:0]            backlog_not_empty,
   input  logic [1:0]            write_strobe,
 
-  input  logic [1:0][10:0]      free_count,
+  input  logic [1:0]            output_room,
 
   output logic                  in_valid,
   output logic                  in_net,
@@ -50,19 +51,18 @@ module context_sequencer
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  // The step counter starts at the switch decision, two cycles before cycle 0
-  // of the wavefront, because a backlog read takes three cycles to issue.
-  localparam int ISSUE_LATENCY   = 3;
+  // The step counter starts at the switch decision, three cycles before cycle
+  // 0 of the wavefront, because a backlog read takes four cycles to issue.
+  localparam int ISSUE_LATENCY   = 4;
   localparam int STEP_OFFSET     = ISSUE_LATENCY - 1;
   localparam int FIRST_REQUEST   = SWITCH_GAP - ISSUE_LATENCY + STEP_OFFSET;
   localparam int STEP_LIMIT      = 127;
   localparam int SLICE_CYCLES    = 1024;
   localparam int WAIT_CYCLES     = 512;
-  localparam int OUTPUT_ROOM     = 64;
 
   // The engine gate stays open 64 cycles after an issue, past the last state
   // use at position 60, and 70 cycles after a switch decision, past the last
-  // swap at cycle 63 (step 65).
+  // swap at cycle 63 (step 66).
   localparam int ISSUE_DRAIN     = 64;
   localparam int SWITCH_DRAIN    = 70;
   localparam int LAST_WORD       = CONTEXT_WORDS - 1;
@@ -130,6 +130,8 @@ module context_sequencer
   logic        active_work;
   logic        slice_over;
   logic        switch_allowed;
+  logic        requests_open;
+  logic        slice_end_switch;
   logic        restart_active;
   logic        leave_active;
   logic        decide;
@@ -138,18 +140,18 @@ module context_sequencer
   logic [6:0]  step_next;
   logic        self_switch;
 
-  always_comb begin
-    for (int net = 0; net < 2; net++) begin
-      has_work[net] = (backlog_level[net] != '0) && (free_count[net] >= 11'(OUTPUT_ROOM));
-    end
-  end
+  // Both terms are registers in their own units, so no path runs from the
+  // backlog or output buffer counts through this decision
+  assign has_work = backlog_not_empty & output_room;
 
-  assign other          = ~active;
-  assign active_work    = has_work[active] && !reset_pending[active] && !network_reset[active];
-  assign slice_over     = !active_work || slice_count[10];
-  assign switch_allowed = switch_step >= 7'(MIN_SLICE);
-  assign restart_active = reset_pending[active] && !lane_reset[active] && has_work[active];
-  assign leave_active   = ready[other] && (slice_over || reset_pending[active]);
+  assign other            = ~active;
+  assign active_work      = has_work[active] && !reset_pending[active] && !network_reset[active];
+  assign slice_over       = !active_work || slice_count[10];
+  assign switch_allowed   = switch_step >= 7'(MIN_SLICE);
+  assign requests_open    = switch_step >= 7'(FIRST_REQUEST);
+  assign slice_end_switch = switch_allowed && ready[other] && slice_count[10];
+  assign restart_active   = reset_pending[active] && !lane_reset[active] && has_work[active];
+  assign leave_active     = ready[other] && (slice_over || reset_pending[active]);
 
   // A network reset in its own slice reloads reset values only once the
   // network has a sample again, so that configuration written after the reset
@@ -164,8 +166,10 @@ module context_sequencer
     end
   end
 
+  // While the active network has work, a switch can only come from the end of
+  // a full slice, so the request is formed without the rest of the decision.
   assign self_switch = resident && (incoming == active);
-  assign serve       = resident && (switch_step >= 7'(FIRST_REQUEST)) && active_work && !decide;
+  assign serve       = resident && requests_open && active_work && !slice_end_switch;
 
   always_comb begin
     read_request = '0;
@@ -229,7 +233,7 @@ module context_sequencer
           waiting[net]    <= 1'b0;
           wait_count[net] <= '0;
         end else if (decide && resident && !self_switch && (active == 1'(net))) begin
-          waiting[net]    <= backlog_level[net] != '0;
+          waiting[net]    <= backlog_not_empty[net];
           wait_count[net] <= '0;
         end else if (resident && (active == 1'(net))) begin
           waiting[net]    <= 1'b0;
@@ -272,7 +276,7 @@ module context_sequencer
   // ---------------------------------------------------------------------------
   // Switch parameters, held from the decision to the last trigger
   // ---------------------------------------------------------------------------
-  // A switch may be decided two steps before the previous switch's last save
+  // A switch may be decided three steps before the previous switch's last save
   // sets the context-valid bit, so a save that is still completing counts as
   // valid here. Its words reach the macro well before this switch reads them.
   logic switch_restore_net;
@@ -298,17 +302,17 @@ module context_sequencer
   // ---------------------------------------------------------------------------
   // Word pipeline
   // ---------------------------------------------------------------------------
-  // Stage 0 issues the restore read at swap_cycle - RESTORE_LEAD, stage 3
-  // selects the restore word, stage 4 presents it, stage 5 is the swap and
-  // stage 6 captures the save.
+  // Stage 0 issues the restore read at swap_cycle - RESTORE_LEAD, stage 2
+  // registers the select terms, stage 3 selects the restore word, stage 4
+  // presents it, stage 5 is the swap and stage 6 captures the save.
   logic            trigger;
   logic            trigger_next;
   logic [4:0]      trigger_word;
   logic            restore_read;
   logic [6:1]      stage_valid;
   logic [6:1][4:0] stage_word;
-  logic [3:1]      stage_restore_net;
-  logic [3:1]      stage_from_reset;
+  logic [2:1]      stage_restore_net;
+  logic [2:1]      stage_from_reset;
   logic [6:1]      stage_save;
   logic [6:1]      stage_save_net;
 
@@ -328,8 +332,8 @@ module context_sequencer
     end else begin
       stage_valid       <= {stage_valid[5:1], trigger};
       stage_word        <= {stage_word[5:1], trigger_word};
-      stage_restore_net <= {stage_restore_net[2:1], switch_restore_net};
-      stage_from_reset  <= {stage_from_reset[2:1], switch_from_reset};
+      stage_restore_net <= {stage_restore_net[1], switch_restore_net};
+      stage_from_reset  <= {stage_from_reset[1], switch_from_reset};
       stage_save        <= {stage_save[5:1], switch_save};
       stage_save_net    <= {stage_save_net[5:1], switch_save_net};
     end
@@ -406,25 +410,34 @@ module context_sequencer
   // ---------------------------------------------------------------------------
   // Restore select
   // ---------------------------------------------------------------------------
+  // The terms are registered in stage 2 so that the 256-bit select in stage 3
+  // has flops of its own and no shared network tag. A frequency write in the
+  // stage 2 cycle is substituted too, because the register already holds it.
   logic [1:0]   freq_changed;
   logic [1:0]   capture_frequency;
   logic [23:0]  interval_clamped;
-  logic [31:0]  restore_frequency;
-  logic [255:0] restore_word;
   logic         substitute;
+
+  logic [1:0]   restore_take;
+  logic         restore_farrow_reset;
+  logic         restore_agc_reset;
+  logic         restore_override;
+  logic [31:0]  restore_frequency;
+  logic [23:0]  restore_interval;
+  logic [255:0] restore_word;
 
   always_comb begin
     capture_frequency = '0;
-    if (stage_valid[3] && (stage_word[3] == 5'(WORD_NCO))) begin
-      capture_frequency[stage_restore_net[3]] = 1'b1;
+    if (stage_valid[2] && (stage_word[2] == 5'(WORD_NCO))) begin
+      capture_frequency[stage_restore_net[2]] = 1'b1;
     end
   end
 
-  assign restore_frequency = nco_freq[stage_restore_net[3]];
-  assign substitute        = stage_from_reset[3] || freq_changed[stage_restore_net[3]];
+  assign substitute = stage_from_reset[2] || freq_changed[stage_restore_net[2]]
+                      || freq_write[stage_restore_net[2]];
 
   always_comb begin
-    interval_clamped = timing_interval[stage_restore_net[3]];
+    interval_clamped = timing_interval[stage_restore_net[2]];
     if (interval_clamped[23]) begin
       interval_clamped = 24'h7F_FFFF;
     end else if (!interval_clamped[22]) begin
@@ -432,27 +445,30 @@ module context_sequencer
     end
   end
 
-  always_comb begin
-    if (stage_from_reset[3]) begin
-      restore_word = '0;
-      case (stage_word[3])
-        5'(WORD_FARROW): begin
-          restore_word[F15_COUNTER  +: 24] = COUNTER_RESET;
-          restore_word[F15_INTERVAL +: 24] = interval_clamped;
-          restore_word[F15_ERR_WR   +: 5]  = TIMING_WRITE_RESET;
-        end
-        5'(WORD_AGC): begin
-          restore_word[F17_GAIN     +: 16] = GAIN_RESET;
-          restore_word[F17_ERR_WR   +: 4]  = AGC_WRITE_RESET;
-        end
-        default: begin
-          restore_word = '0;
-        end
-      endcase
-    end else begin
-      restore_word = restore_data[stage_restore_net[3]];
+  always_ff @(posedge clk) begin
+    for (int net = 0; net < 2; net++) begin
+      restore_take[net] <= !stage_from_reset[2] && (stage_restore_net[2] == 1'(net));
     end
-    if ((stage_word[3] == 5'(WORD_NCO)) && substitute) begin
+    restore_farrow_reset <= stage_from_reset[2] && (stage_word[2] == 5'(WORD_FARROW));
+    restore_agc_reset    <= stage_from_reset[2] && (stage_word[2] == 5'(WORD_AGC));
+    restore_override     <= (stage_word[2] == 5'(WORD_NCO)) && substitute;
+    restore_frequency    <= nco_freq[stage_restore_net[2]];
+    restore_interval     <= interval_clamped;
+  end
+
+  always_comb begin
+    restore_word = ({256{restore_take[NET_A]}} & restore_data[NET_A])
+                 | ({256{restore_take[NET_B]}} & restore_data[NET_B]);
+    if (restore_farrow_reset) begin
+      restore_word[F15_COUNTER  +: 24] = COUNTER_RESET;
+      restore_word[F15_INTERVAL +: 24] = restore_interval;
+      restore_word[F15_ERR_WR   +: 5]  = TIMING_WRITE_RESET;
+    end
+    if (restore_agc_reset) begin
+      restore_word[F17_GAIN     +: 16] = GAIN_RESET;
+      restore_word[F17_ERR_WR   +: 4]  = AGC_WRITE_RESET;
+    end
+    if (restore_override) begin
       restore_word[NCO_FREQUENCY +: 32] = restore_frequency;
     end
   end
@@ -474,9 +490,9 @@ module context_sequencer
   // ---------------------------------------------------------------------------
   // Frequency changes
   // ---------------------------------------------------------------------------
-  // A network is live from the cycle after its frequency field is restored
-  // until its switch decision. A write while live goes to the NCO at the next
-  // sample, any other write is substituted at the next restore.
+  // A network is live from the cycle after its frequency field is taken for
+  // the restore until its switch decision. A write while live goes to the NCO
+  // at the next sample, any other write is substituted at the next restore.
   logic [1:0] frequency_live;
   logic [1:0] live_pending;
   logic [1:0] change_pending;
@@ -525,25 +541,25 @@ module context_sequencer
   // ---------------------------------------------------------------------------
   // Issue alignment
   // ---------------------------------------------------------------------------
-  logic [1:0]        issue_valid;
-  logic [1:0]        issue_net;
-  decimation_t [1:0] issue_decimation;
-  logic [1:0]        issue_load;
-  logic              request_load;
+  localparam int ISSUE_STAGES = ISSUE_LATENCY - 1;
+
+  logic [ISSUE_STAGES-1:0]        issue_valid;
+  logic [ISSUE_STAGES-1:0]        issue_net;
+  decimation_t [ISSUE_STAGES-1:0] issue_decimation;
+  logic [ISSUE_STAGES-1:0]        issue_load;
+  logic                           request_load;
 
   assign request_load = serve && live_pending[active];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      issue_valid   <= '0;
-      issue_load    <= '0;
-      freq_load     <= 1'b0;
+      issue_valid <= '0;
+      issue_load  <= '0;
+      freq_load   <= 1'b0;
     end else begin
-      issue_valid[0] <= serve;
-      issue_load[0]  <= request_load;
-      issue_valid[1] <= issue_valid[0];
-      issue_load[1]  <= issue_load[0];
-      freq_load      <= issue_load[1];
+      issue_valid <= {issue_valid[ISSUE_STAGES-2:0], serve};
+      issue_load  <= {issue_load[ISSUE_STAGES-2:0], request_load};
+      freq_load   <= issue_load[ISSUE_STAGES-1];
     end
   end
 
@@ -554,12 +570,10 @@ module context_sequencer
       in_net           <= 1'b0;
       in_decimation    <= '0;
     end else begin
-      issue_net[0]        <= active;
-      issue_decimation[0] <= decimation[active];
-      issue_net[1]        <= issue_net[0];
-      issue_decimation[1] <= issue_decimation[0];
-      in_net              <= issue_net[1];
-      in_decimation       <= issue_decimation[1];
+      issue_net        <= {issue_net[ISSUE_STAGES-2:0], active};
+      issue_decimation <= {issue_decimation[ISSUE_STAGES-2:0], decimation[active]};
+      in_net           <= issue_net[ISSUE_STAGES-1];
+      in_decimation    <= issue_decimation[ISSUE_STAGES-1];
     end
   end
 
@@ -577,10 +591,36 @@ module context_sequencer
   // ---------------------------------------------------------------------------
   // Status counters
   // ---------------------------------------------------------------------------
+  // The counters take the request and switch pulses a cycle late, from
+  // registers. A count read in that cycle is one short, and a network reset in
+  // it adds the pending request to RESET_SAMPLE_COUNT.
+  logic [1:0] counted_request;
+  logic [1:0] change_capture;
+  logic       counted_switch;
+  logic       timed_switch;
+  logic [7:0] timed_value;
   logic       timing_armed;
   logic [7:0] switch_time;
 
   assign switch_time = 8'(switch_step) + 8'(ISSUE_LATENCY - STEP_OFFSET);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counted_request <= '0;
+      change_capture  <= '0;
+      counted_switch  <= 1'b0;
+      timed_switch    <= 1'b0;
+    end else begin
+      counted_request <= read_request;
+      change_capture  <= read_request & (live_pending | change_pending);
+      counted_switch  <= decide && resident;
+      timed_switch    <= serve && timing_armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    timed_value <= switch_time;
+  end
 
   always_ff @(posedge clk) begin
     for (int net = 0; net < 2; net++) begin
@@ -592,11 +632,13 @@ module context_sequencer
         sample_count[net]       <= '0;
         freq_change_sample[net] <= '0;
         if (reset_event[net]) begin
-          reset_sample_count[net] <= sample_count[net];
+          reset_sample_count[net] <= sample_count[net] + 32'(counted_request[net]);
         end
-      end else if (read_request[net]) begin
-        sample_count[net] <= sample_count[net] + 32'd1;
-        if (live_pending[net] || change_pending[net]) begin
+      end else begin
+        if (counted_request[net]) begin
+          sample_count[net] <= sample_count[net] + 32'd1;
+        end
+        if (change_capture[net]) begin
           freq_change_sample[net] <= sample_count[net];
         end
       end
@@ -612,16 +654,16 @@ module context_sequencer
       switch_time_max <= '0;
       timing_armed    <= 1'b0;
     end else begin
-      if (decide && resident) begin
+      if (counted_switch) begin
         switch_count <= switch_count + 32'd1;
       end
       if (decide) begin
         timing_armed <= resident;
-      end else if (switch_step >= 7'(FIRST_REQUEST)) begin
+      end else if (requests_open) begin
         timing_armed <= 1'b0;
-        if (serve && timing_armed && (switch_time > switch_time_max)) begin
-          switch_time_max <= switch_time;
-        end
+      end
+      if (timed_switch && (timed_value > switch_time_max)) begin
+        switch_time_max <= timed_value;
       end
     end
   end
@@ -633,7 +675,7 @@ module context_sequencer
   logic       engine_event;
   logic       reset_delay;
 
-  assign engine_event = issue_valid[1] || decide;
+  assign engine_event = issue_valid[ISSUE_STAGES-1] || decide;
 
   always_ff @(posedge clk) begin
     reset_delay <= reset;
@@ -648,7 +690,7 @@ module context_sequencer
     end else begin
       if (decide) begin
         engine_drain <= 7'(SWITCH_DRAIN);
-      end else if (issue_valid[1] && (engine_drain < 7'(ISSUE_DRAIN))) begin
+      end else if (issue_valid[ISSUE_STAGES-1] && (engine_drain < 7'(ISSUE_DRAIN))) begin
         engine_drain <= 7'(ISSUE_DRAIN);
       end else if (engine_drain != '0) begin
         engine_drain <= engine_drain - 7'd1;

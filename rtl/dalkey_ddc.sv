@@ -4,7 +4,7 @@
 module dalkey_ddc
   import ddc_pkg::*;
 #(
-  parameter int HB1_TAPS = 23
+  parameter int HB1_TAPS = 15
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -54,31 +54,35 @@ module dalkey_ddc
   logic lane_b_reset;
 
   reset_sync u_core_reset (
-    .clk       (core_clk),
-    .reset_n   (core_rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk         (core_clk),
+    .reset_n     (core_rst_n),
+    .test_mode   (test_mode),
+    .reset       (core_reset),
+    .reset_early ()
   );
 
   reset_sync u_ctl_reset (
-    .clk       (ctl_clk),
-    .reset_n   (ctl_rst_n),
-    .test_mode (test_mode),
-    .reset     (ctl_reset)
+    .clk         (ctl_clk),
+    .reset_n     (ctl_rst_n),
+    .test_mode   (test_mode),
+    .reset       (ctl_reset),
+    .reset_early ()
   );
 
   reset_sync u_lane_a_reset (
-    .clk       (fclk_a),
-    .reset_n   (lane_a_rst_n),
-    .test_mode (test_mode),
-    .reset     (lane_a_reset)
+    .clk         (fclk_a),
+    .reset_n     (lane_a_rst_n),
+    .test_mode   (test_mode),
+    .reset       (lane_a_reset),
+    .reset_early ()
   );
 
   reset_sync u_lane_b_reset (
-    .clk       (fclk_b),
-    .reset_n   (lane_b_rst_n),
-    .test_mode (test_mode),
-    .reset     (lane_b_reset)
+    .clk         (fclk_b),
+    .reset_n     (lane_b_rst_n),
+    .test_mode   (test_mode),
+    .reset       (lane_b_reset),
+    .reset_early ()
   );
 
   // ---------------------------------------------------------------------------
@@ -229,6 +233,7 @@ module dalkey_ddc
   logic [1:0]       read_valid;
   lane_iq_t [1:0]   read_sample;
   logic [1:0][10:0] backlog_level;
+  logic [1:0]       backlog_not_empty;
   logic [1:0]       write_strobe;
   logic [1:0]       overflow;
 
@@ -245,6 +250,7 @@ module dalkey_ddc
     .read_valid   (read_valid[NET_A]),
     .read_sample  (read_sample[NET_A]),
     .level        (backlog_level[NET_A]),
+    .not_empty    (backlog_not_empty[NET_A]),
     .write_strobe (write_strobe[NET_A]),
     .overflow     (overflow[NET_A]),
     .port_wake    (port_wake[NET_A]),
@@ -264,6 +270,7 @@ module dalkey_ddc
     .read_valid   (read_valid[NET_B]),
     .read_sample  (read_sample[NET_B]),
     .level        (backlog_level[NET_B]),
+    .not_empty    (backlog_not_empty[NET_B]),
     .write_strobe (write_strobe[NET_B]),
     .overflow     (overflow[NET_B]),
     .port_wake    (port_wake[NET_B]),
@@ -368,7 +375,7 @@ module dalkey_ddc
   logic             out_valid;
   logic             out_net;
   iq_t              out_sample;
-  logic [1:0][10:0] free_count;
+  logic [1:0]       output_room;
 
   context_sequencer u_sequencer (
     .clk                (core_clk),
@@ -385,8 +392,9 @@ module dalkey_ddc
     .read_valid         (read_valid),
     .read_sample        (read_sample),
     .backlog_level      (backlog_level),
+    .backlog_not_empty  (backlog_not_empty),
     .write_strobe       (write_strobe),
-    .free_count         (free_count),
+    .output_room        (output_room),
     .in_valid           (in_valid),
     .in_net             (in_net),
     .in_decimation      (in_decimation),
@@ -437,13 +445,18 @@ module dalkey_ddc
   // ---------------------------------------------------------------------------
   // Output buffers
   // ---------------------------------------------------------------------------
+  logic [1:0] output_valid;
+
+  assign output_valid[NET_A] = out_valid && (out_net == NET_A);
+  assign output_valid[NET_B] = out_valid && (out_net == NET_B);
+
   output_buffer u_output_a (
     .clk           (core_clk),
     .clk_gated     (clk_output[NET_A]),
     .reset         (core_reset),
-    .in_valid      (out_valid && (out_net == NET_A)),
+    .in_valid      (output_valid[NET_A]),
     .in_sample     (out_sample),
-    .free_count    (free_count[NET_A]),
+    .room          (output_room[NET_A]),
     .m_axis_tdata  (m_axis_a_tdata),
     .m_axis_tvalid (m_axis_a_tvalid),
     .m_axis_tready (m_axis_a_tready),
@@ -454,9 +467,9 @@ module dalkey_ddc
     .clk           (core_clk),
     .clk_gated     (clk_output[NET_B]),
     .reset         (core_reset),
-    .in_valid      (out_valid && (out_net == NET_B)),
+    .in_valid      (output_valid[NET_B]),
     .in_sample     (out_sample),
-    .free_count    (free_count[NET_B]),
+    .room          (output_room[NET_B]),
     .m_axis_tdata  (m_axis_b_tdata),
     .m_axis_tvalid (m_axis_b_tvalid),
     .m_axis_tready (m_axis_b_tready),

@@ -4,7 +4,7 @@
 module engine
   import ddc_pkg::*;
 #(
-  parameter int HB1_TAPS = 23
+  parameter int HB1_TAPS = 15
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -36,13 +36,13 @@ module engine
   // ---------------------------------------------------------------------------
   // NCO and mixer
   // ---------------------------------------------------------------------------
-  logic               nco_valid;
-  logic               nco_net;
-  decimation_t        nco_decimation;
-  lane_iq_t           nco_sample;
-  logic signed [15:0] nco_sine;
-  logic signed [15:0] nco_cosine;
-  logic [63:0]        nco_save;
+  logic             nco_valid;
+  logic             nco_net;
+  decimation_t      nco_decimation;
+  lane_iq_t [1:0]   nco_sample;
+  logic [1:0][15:0] nco_sine;
+  logic [1:0][15:0] nco_cosine;
+  logic [63:0]      nco_save;
 
   nco u_nco (
     .clk             (clk),
@@ -69,20 +69,24 @@ module engine
   logic        mixer_net;
   decimation_t mixer_decimation;
   iq_t         mixer_sample;
+  logic        mixer_ahead_valid;
+  decimation_t mixer_ahead_decimation;
 
   mixer u_mixer (
-    .clk            (clk),
-    .reset          (reset),
-    .in_valid       (nco_valid),
-    .in_net         (nco_net),
-    .in_decimation  (nco_decimation),
-    .in_sample      (nco_sample),
-    .in_sine        (nco_sine),
-    .in_cosine      (nco_cosine),
-    .out_valid      (mixer_valid),
-    .out_net        (mixer_net),
-    .out_decimation (mixer_decimation),
-    .out_sample     (mixer_sample)
+    .clk                  (clk),
+    .reset                (reset),
+    .in_valid             (nco_valid),
+    .in_net               (nco_net),
+    .in_decimation        (nco_decimation),
+    .in_sample            (nco_sample),
+    .in_sine              (nco_sine),
+    .in_cosine            (nco_cosine),
+    .out_valid            (mixer_valid),
+    .out_net              (mixer_net),
+    .out_decimation       (mixer_decimation),
+    .out_sample           (mixer_sample),
+    .out_ahead_valid      (mixer_ahead_valid),
+    .out_ahead_decimation (mixer_ahead_decimation)
   );
 
   // ---------------------------------------------------------------------------
@@ -92,6 +96,8 @@ module engine
   logic         hb1_net;
   decimation_t  hb1_decimation;
   iq_t          hb1_sample;
+  logic         hb1_ahead_valid;
+  decimation_t  hb1_ahead_decimation;
   logic [255:0] hb1_save;
 
   halfband #(
@@ -102,26 +108,34 @@ module engine
     .WORDS          (WORDS_HB1),
     .MIN_DECIMATION (0)
   ) u_hb1 (
-    .clk             (clk),
-    .reset           (reset),
-    .in_valid        (mixer_valid),
-    .in_net          (mixer_net),
-    .in_decimation   (mixer_decimation),
-    .in_sample       (mixer_sample),
-    .context_load    (ctx_load),
-    .context_word    (ctx_word),
-    .context_restore (ctx_restore),
-    .context_save    (hb1_save),
-    .out_valid       (hb1_valid),
-    .out_net         (hb1_net),
-    .out_decimation  (hb1_decimation),
-    .out_sample      (hb1_sample)
+    .clk                  (clk),
+    .reset                (reset),
+    .in_valid             (mixer_valid),
+    .in_net               (mixer_net),
+    .in_decimation        (mixer_decimation),
+    .in_sample            (mixer_sample),
+    .in_ahead_valid       (mixer_ahead_valid),
+    .in_ahead_decimation  (mixer_ahead_decimation),
+    .context_load         (ctx_load),
+    .context_word         (ctx_word),
+    .context_restore      (ctx_restore),
+    .context_save         (hb1_save),
+    .out_valid            (hb1_valid),
+    .out_net              (hb1_net),
+    .out_decimation       (hb1_decimation),
+    .out_sample           (hb1_sample),
+    .out_early_valid      (),
+    .out_early_net        (),
+    .out_ahead_valid      (hb1_ahead_valid),
+    .out_ahead_decimation (hb1_ahead_decimation)
   );
 
   logic         hb2_valid;
   logic         hb2_net;
   decimation_t  hb2_decimation;
   iq_t          hb2_sample;
+  logic         hb2_ahead_valid;
+  decimation_t  hb2_ahead_decimation;
   logic [255:0] hb2_save;
 
   halfband #(
@@ -132,25 +146,32 @@ module engine
     .WORDS          (WORDS_HB2),
     .MIN_DECIMATION (1)
   ) u_hb2 (
-    .clk             (clk),
-    .reset           (reset),
-    .in_valid        (hb1_valid),
-    .in_net          (hb1_net),
-    .in_decimation   (hb1_decimation),
-    .in_sample       (hb1_sample),
-    .context_load    (ctx_load),
-    .context_word    (ctx_word),
-    .context_restore (ctx_restore),
-    .context_save    (hb2_save),
-    .out_valid       (hb2_valid),
-    .out_net         (hb2_net),
-    .out_decimation  (hb2_decimation),
-    .out_sample      (hb2_sample)
+    .clk                  (clk),
+    .reset                (reset),
+    .in_valid             (hb1_valid),
+    .in_net               (hb1_net),
+    .in_decimation        (hb1_decimation),
+    .in_sample            (hb1_sample),
+    .in_ahead_valid       (hb1_ahead_valid),
+    .in_ahead_decimation  (hb1_ahead_decimation),
+    .context_load         (ctx_load),
+    .context_word         (ctx_word),
+    .context_restore      (ctx_restore),
+    .context_save         (hb2_save),
+    .out_valid            (hb2_valid),
+    .out_net              (hb2_net),
+    .out_decimation       (hb2_decimation),
+    .out_sample           (hb2_sample),
+    .out_early_valid      (),
+    .out_early_net        (),
+    .out_ahead_valid      (hb2_ahead_valid),
+    .out_ahead_decimation (hb2_ahead_decimation)
   );
 
-  logic         hb3_valid;
   logic         hb3_net;
   iq_t          hb3_sample;
+  logic         hb3_early_valid;
+  logic         hb3_early_net;
   logic [255:0] hb3_save;
 
   halfband #(
@@ -161,20 +182,26 @@ module engine
     .WORDS          (WORDS_HB3),
     .MIN_DECIMATION (2)
   ) u_hb3 (
-    .clk             (clk),
-    .reset           (reset),
-    .in_valid        (hb2_valid),
-    .in_net          (hb2_net),
-    .in_decimation   (hb2_decimation),
-    .in_sample       (hb2_sample),
-    .context_load    (ctx_load),
-    .context_word    (ctx_word),
-    .context_restore (ctx_restore),
-    .context_save    (hb3_save),
-    .out_valid       (hb3_valid),
-    .out_net         (hb3_net),
-    .out_decimation  (),
-    .out_sample      (hb3_sample)
+    .clk                  (clk),
+    .reset                (reset),
+    .in_valid             (hb2_valid),
+    .in_net               (hb2_net),
+    .in_decimation        (hb2_decimation),
+    .in_sample            (hb2_sample),
+    .in_ahead_valid       (hb2_ahead_valid),
+    .in_ahead_decimation  (hb2_ahead_decimation),
+    .context_load         (ctx_load),
+    .context_word         (ctx_word),
+    .context_restore      (ctx_restore),
+    .context_save         (hb3_save),
+    .out_valid            (),
+    .out_net              (hb3_net),
+    .out_decimation       (),
+    .out_sample           (hb3_sample),
+    .out_early_valid      (hb3_early_valid),
+    .out_early_net        (hb3_early_net),
+    .out_ahead_valid      (),
+    .out_ahead_decimation ()
   );
 
   // ---------------------------------------------------------------------------
@@ -185,12 +212,14 @@ module engine
   logic         farrow_valid;
   logic         farrow_net;
   iq_t          farrow_sample;
+  logic         farrow_early_valid;
+  logic         farrow_early_net;
   logic [119:0] farrow_save;
 
   farrow u_farrow (
     .clk             (clk),
     .reset           (reset),
-    .in_valid        (hb3_valid),
+    .in_early_valid  (hb3_early_valid),
     .in_net          (hb3_net),
     .in_sample       (hb3_sample),
     .interval        (interval),
@@ -201,26 +230,29 @@ module engine
     .step_valid      (step_valid),
     .out_valid       (farrow_valid),
     .out_net         (farrow_net),
-    .out_sample      (farrow_sample)
+    .out_sample      (farrow_sample),
+    .out_early_valid (farrow_early_valid),
+    .out_early_net   (farrow_early_net)
   );
 
   logic [255:0] timing_save;
 
   timing_loop u_timing_loop (
-    .clk             (clk),
-    .reset           (reset),
-    .in_net          (hb3_net),
-    .step_valid      (step_valid),
-    .detector_valid  (farrow_valid),
-    .detector_sample (farrow_sample),
-    .timing_interval (timing_interval),
-    .timing_kp       (timing_kp),
-    .timing_ki       (timing_ki),
-    .context_load    (ctx_load),
-    .context_word    (ctx_word),
-    .context_restore (ctx_restore),
-    .context_save    (timing_save),
-    .interval        (interval)
+    .clk                  (clk),
+    .reset                (reset),
+    .in_early_net         (hb3_early_net),
+    .step_valid           (step_valid),
+    .detector_valid       (farrow_valid),
+    .detector_early_valid (farrow_early_valid),
+    .detector_sample      (farrow_sample),
+    .timing_interval      (timing_interval),
+    .timing_kp            (timing_kp),
+    .timing_ki            (timing_ki),
+    .context_load         (ctx_load),
+    .context_word         (ctx_word),
+    .context_restore      (ctx_restore),
+    .context_save         (timing_save),
+    .interval             (interval)
   );
 
   // ---------------------------------------------------------------------------
@@ -234,6 +266,7 @@ module engine
     .in_valid        (farrow_valid),
     .in_net          (farrow_net),
     .in_sample       (farrow_sample),
+    .in_early_net    (farrow_early_net),
     .agc_target      (agc_target),
     .agc_ka          (agc_ka),
     .agc_kg          (agc_kg),

@@ -7,7 +7,7 @@ module farrow
   input  logic         clk,
   input  logic         reset,
 
-  input  logic         in_valid,
+  input  logic         in_early_valid,
   input  logic         in_net,
   input  iq_t          in_sample,
   input  logic [23:0]  interval,
@@ -20,7 +20,9 @@ module farrow
   output logic         step_valid,
   output logic         out_valid,
   output logic         out_net,
-  output iq_t          out_sample
+  output iq_t          out_sample,
+  output logic         out_early_valid,
+  output logic         out_early_net
 );
 
   typedef logic signed [15:0] value_t;
@@ -40,29 +42,56 @@ module farrow
     return value[15:0];
   endfunction
 
+  // Control registers that would reach more than about 32 flops are copied,
+  // one copy per group of loads, each named *_replica. Synthesis keeps such
+  // registers apart but still folds equal bits within one vector register,
+  // so no copy holds the same bit twice. A copy has no reset, because the
+  // registers it follows are reset one or two cycles earlier.
+
   // ---------------------------------------------------------------------------
   // Context registers
   // ---------------------------------------------------------------------------
+  // Field order: u[k-1], u[k-2], u[k-3], c
   logic         context_hit;
-  logic         context_pending;
   logic [119:0] context_restored;
+  logic [3:0]   restore;
+  logic [3:0]   save;
 
   assign context_hit = context_load && context_word == 5'(WORD_FARROW);
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      context_pending <= 1'b0;
-    else
-      context_pending <= context_hit;
-  end
 
   always_ff @(posedge clk) begin
     context_restored <= context_restore;
   end
 
+  for (genvar field = 0; field < 4; field++) begin : g_context
+    logic restore_replica;
+    logic save_replica;
+
+    always_ff @(posedge clk) begin
+      restore_replica <= context_hit;
+      save_replica    <= context_hit;
+    end
+
+    assign restore[field] = restore_replica;
+    assign save[field]    = save_replica;
+  end
+
   // ---------------------------------------------------------------------------
   // Input history and interval counter
   // ---------------------------------------------------------------------------
+  // The input enables are copies of the HB3 valid, taken one cycle ahead
+  logic [3:0] advance;
+
+  for (genvar field = 0; field < 4; field++) begin : g_advance
+    logic advance_replica;
+
+    always_ff @(posedge clk) begin
+      advance_replica <= in_early_valid;
+    end
+
+    assign advance[field] = advance_replica;
+  end
+
   iq_t         history_1;
   iq_t         history_2;
   iq_t         history_3;
@@ -71,24 +100,41 @@ module farrow
   logic        step;
 
   assign counter_less_one = counter - ONE;
-  assign step             = in_valid && counter_less_one[23:22] == 2'b00;
+  assign step             = advance[3] && counter_less_one[23:22] == 2'b00;
 
   always_ff @(posedge clk) begin
-    if (context_pending) begin
+    if (restore[0])
       history_1 <= context_restored[F15_U1 +: 32];
-      history_2 <= context_restored[F15_U2 +: 32];
-      history_3 <= context_restored[F15_U3 +: 32];
-      counter   <= context_restored[F15_COUNTER +: 24];
-    end else if (in_valid) begin
+    else if (advance[0])
       history_1 <= in_sample;
-      history_2 <= history_1;
-      history_3 <= history_2;
-      counter   <= step ? counter_less_one + interval : counter_less_one;
-    end
   end
 
   always_ff @(posedge clk) begin
-    context_save <= context_pending ? {counter, history_3, history_2, history_1} : '0;
+    if (restore[1])
+      history_2 <= context_restored[F15_U2 +: 32];
+    else if (advance[1])
+      history_2 <= history_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore[2])
+      history_3 <= context_restored[F15_U3 +: 32];
+    else if (advance[2])
+      history_3 <= history_2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore[3])
+      counter <= context_restored[F15_COUNTER +: 24];
+    else if (advance[3])
+      counter <= step ? counter_less_one + interval : counter_less_one;
+  end
+
+  always_ff @(posedge clk) begin
+    context_save[F15_U1 +: 32]      <= save[0] ? history_1 : '0;
+    context_save[F15_U2 +: 32]      <= save[1] ? history_2 : '0;
+    context_save[F15_U3 +: 32]      <= save[2] ? history_3 : '0;
+    context_save[F15_COUNTER +: 24] <= save[3] ? counter : '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -140,6 +186,19 @@ module farrow
     quadrature_1     <= d1[1];
   end
 
+  // Hold selects, one copy per operand: mu and net, point, d3, d2, d1
+  logic [4:0] hold;
+
+  for (genvar operand = 0; operand < 5; operand++) begin : g_hold
+    logic quadrature_replica;
+
+    always_ff @(posedge clk) begin
+      quadrature_replica <= step;
+    end
+
+    assign hold[operand] = quadrature_replica;
+  end
+
   logic        difference_valid;
   logic        difference_quadrature;
   logic        difference_net;
@@ -158,12 +217,12 @@ module farrow
 
   always_ff @(posedge clk) begin
     difference_quadrature <= quadrature_pending;
-    difference_net        <= quadrature_pending ? quadrature_net : in_net;
-    difference_mu         <= quadrature_pending ? difference_mu : counter_less_one[21:6];
-    difference_point      <= quadrature_pending ? quadrature_point : point_0[0];
-    difference_3          <= quadrature_pending ? quadrature_3 : d3[0];
-    difference_2          <= quadrature_pending ? quadrature_2 : d2[0];
-    difference_1          <= quadrature_pending ? quadrature_1 : d1[0];
+    difference_net        <= hold[0] ? quadrature_net : in_net;
+    difference_mu         <= hold[0] ? difference_mu : counter_less_one[21:6];
+    difference_point      <= hold[1] ? quadrature_point : point_0[0];
+    difference_3          <= hold[2] ? quadrature_3 : d3[0];
+    difference_2          <= hold[3] ? quadrature_2 : d2[0];
+    difference_1          <= hold[4] ? quadrature_1 : d1[0];
   end
 
   assign step_valid = step;
@@ -403,8 +462,10 @@ module farrow
     result_i   <= result_q;
   end
 
-  assign out_valid  = result_valid;
-  assign out_net    = result_net;
-  assign out_sample = {result_q, result_i};
+  assign out_valid       = result_valid;
+  assign out_net         = result_net;
+  assign out_sample      = {result_q, result_i};
+  assign out_early_valid = saturated_valid && saturated_quadrature;
+  assign out_early_net   = saturated_net;
 
 endmodule

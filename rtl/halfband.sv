@@ -18,6 +18,8 @@ module halfband
   input  logic         in_net,
   input  decimation_t  in_decimation,
   input  iq_t          in_sample,
+  input  logic         in_ahead_valid,
+  input  decimation_t  in_ahead_decimation,
 
   input  logic         context_load,
   input  logic [4:0]   context_word,
@@ -27,19 +29,26 @@ module halfband
   output logic         out_valid,
   output logic         out_net,
   output decimation_t  out_decimation,
-  output iq_t          out_sample
+  output iq_t          out_sample,
+  output logic         out_early_valid,
+  output logic         out_early_net,
+  output logic         out_ahead_valid,
+  output decimation_t  out_ahead_decimation
 );
 
-  localparam int PAIRS        = (TAPS + 1) / 4;
-  localparam int PASSES       = PAIRS / MULTIPLIERS;
-  localparam int ENTRIES      = TAPS - 1;
-  localparam int CENTER       = (TAPS - 1) / 2;
-  localparam int ENTRY_WORDS  = (ENTRIES + 7) / 8;
-  localparam int SLOTS        = 8 * ENTRY_WORDS;
-  localparam int PASS_WIDTH   = PASSES > 1 ? $clog2(PASSES) : 1;
-  localparam int INDEX_WIDTH  = $clog2(WORDS);
-  localparam int RESULT_STAGE = PASSES + 3;
-  localparam int SUM_WIDTH    = 35;
+  localparam int PAIRS           = (TAPS + 1) / 4;
+  localparam int PASSES          = PAIRS / MULTIPLIERS;
+  localparam int ENTRIES         = TAPS - 1;
+  localparam int CENTER          = (TAPS - 1) / 2;
+  localparam int ENTRY_WORDS     = (ENTRIES + 7) / 8;
+  localparam int SLOTS           = 8 * ENTRY_WORDS;
+  localparam int LAST_SLOTS      = ENTRIES - 8 * (ENTRY_WORDS - 1);
+  localparam int LAST_ENTRY_WORD = FIRST_WORD + ENTRY_WORDS - 1;
+  localparam int PHASE_WORD      = FIRST_WORD + WORDS - 1;
+  localparam int SHIFT_GROUPS    = (ENTRIES + 32) / 32;
+  localparam int PASS_WIDTH      = PASSES > 1 ? $clog2(PASSES) : 1;
+  localparam int RESULT_STAGE    = PASSES + 3;
+  localparam int SUM_WIDTH       = 35;
 
   typedef logic signed [16:0]          pre_sum_t;
   typedef logic signed [17:0]          coefficient_t;
@@ -57,28 +66,111 @@ module halfband
     return value[15:0];
   endfunction
 
+  function automatic coefficient_t pass_coefficient(input int pass_index, input int multiplier);
+    return halfband_coefficients_pkg::coefficient(TAPS, PAIRS - pass_index * MULTIPLIERS - multiplier);
+  endfunction
+
+  function automatic logic coefficient_bit(input int pass_index, input int multiplier, input logic [4:0] position);
+    coefficient_t value;
+    value = pass_coefficient(pass_index, multiplier);
+    return value[position];
+  endfunction
+
+  function automatic logic coefficient_varies(input int multiplier, input logic [4:0] position);
+    for (int p = 1; p < PASSES; p++) begin
+      if (coefficient_bit(p, multiplier, position) != coefficient_bit(0, multiplier, position))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Control registers that would reach more than about 32 flops are copied,
+  // one copy per group of loads, each named *_replica. Synthesis keeps such
+  // registers apart but still folds equal bits within one vector register,
+  // so no copy holds the same bit twice. A copy has no reset, because the
+  // registers it follows are reset one or two cycles earlier.
+
   // ---------------------------------------------------------------------------
   // Context registers
   // ---------------------------------------------------------------------------
-  logic                   context_hit;
-  logic                   context_pending;
-  logic [INDEX_WIDTH-1:0] context_index;
-  logic [255:0]           context_restored;
+  logic         slide_hit;
+  logic         last_hit;
+  logic         context_phase;
+  logic [255:0] context_restored;
 
-  assign context_hit = context_load
-                    && context_word >= 5'(FIRST_WORD)
-                    && context_word <  5'(FIRST_WORD + WORDS);
+  assign slide_hit = context_load
+                  && context_word >= 5'(FIRST_WORD)
+                  && context_word <= 5'(LAST_ENTRY_WORD);
+  assign last_hit  = context_load && context_word == 5'(LAST_ENTRY_WORD);
 
   always_ff @(posedge clk) begin
-    if (reset)
-      context_pending <= 1'b0;
-    else
-      context_pending <= context_hit;
+    context_phase    <= context_load && context_word == 5'(PHASE_WORD);
+    context_restored <= context_restore;
+  end
+
+  // Slide enables, one per slot of the line
+  logic [SLOTS-1:0] slide;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slide
+    logic slide_replica;
+
+    always_ff @(posedge clk) begin
+      slide_replica <= slide_hit;
+    end
+
+    assign slide[slot] = slide_replica;
+  end
+
+  // Save enables, one per slot of the saved word
+  logic [7:0] save;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_save
+    logic save_replica;
+
+    always_ff @(posedge clk) begin
+      save_replica <= slot < LAST_SLOTS ? slide_hit : slide_hit && !last_hit;
+    end
+
+    assign save[slot] = save_replica;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shift enables
+  // ---------------------------------------------------------------------------
+  // The upstream unit hands over its valid and decimation two cycles ahead of
+  // the sample. A first rank of copies serves up to 32 slots each, and the
+  // second rank gives every slot its own enable in the sample cycle. One more
+  // copy steps the phase and the pass sequence.
+  logic [SHIFT_GROUPS-1:0] shift_ahead;
+  logic [SLOTS-1:0]        shift;
+  logic                    shift_phase_replica;
+
+  for (genvar group = 0; group < SHIFT_GROUPS; group++) begin : g_shift_ahead
+    logic shift_replica;
+
+    always_ff @(posedge clk) begin
+      shift_replica <= in_ahead_valid && int'(in_ahead_decimation) >= MIN_DECIMATION;
+    end
+
+    assign shift_ahead[group] = shift_replica;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_shift
+    if (slot < ENTRIES) begin : g_entry
+      logic shift_replica;
+
+      always_ff @(posedge clk) begin
+        shift_replica <= shift_ahead[slot / 32];
+      end
+
+      assign shift[slot] = shift_replica;
+    end else begin : g_spare
+      assign shift[slot] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    context_index    <= INDEX_WIDTH'(context_word - 5'(FIRST_WORD));
-    context_restored <= context_restore;
+    shift_phase_replica <= shift_ahead[ENTRIES / 32];
   end
 
   // ---------------------------------------------------------------------------
@@ -92,49 +184,39 @@ module halfband
   // is in place after the last word of entries. The slots above the last entry
   // only carry words during a swap, and they read as zero in the save.
   iq_t [SLOTS-1:0] entries;
+  iq_t [SLOTS-1:0] slide_source;
+  iq_t [SLOTS-1:0] shift_source;
   logic            phase;
   logic            filtered;
-  logic            shift;
   logic            trigger;
-  logic            context_slide;
-  logic            context_phase;
 
-  assign filtered      = int'(in_decimation) >= MIN_DECIMATION;
-  assign shift         = in_valid && filtered;
-  assign trigger       = shift && phase;
-  assign context_slide = context_pending && int'(context_index) < ENTRY_WORDS;
-  assign context_phase = context_pending && int'(context_index) == WORDS - 1;
+  assign slide_source = {context_restored, entries[SLOTS-1:8]};
+  assign shift_source = {entries[SLOTS-2:0], in_sample};
+  assign filtered     = int'(in_decimation) >= MIN_DECIMATION;
+  assign trigger      = shift_phase_replica && phase;
 
   always_ff @(posedge clk) begin
-    if (context_slide)
-      entries <= {context_restored, entries[SLOTS-1:8]};
-    else if (shift)
-      entries[ENTRIES-1:0] <= {entries[ENTRIES-2:0], in_sample};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slide[slot])
+        entries[slot] <= slide_source[slot];
+      else if (shift[slot])
+        entries[slot] <= shift_source[slot];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (context_phase)
       phase <= context_restored[255];
-    else if (shift)
+    else if (shift_phase_replica)
       phase <= ~phase;
   end
 
-  logic [255:0] context_image;
-
-  always_comb begin
-    context_image = entries[7:0];
-    if (int'(context_index) == ENTRY_WORDS - 1) begin
-      for (int slot = ENTRIES - 8 * (ENTRY_WORDS - 1); slot < 8; slot++)
-        context_image[32 * slot +: 32] = '0;
-    end
-    if (int'(context_index) >= ENTRY_WORDS)
-      context_image = '0;
-    if (int'(context_index) == WORDS - 1)
-      context_image[255] = phase;
-  end
-
+  // Save register
   always_ff @(posedge clk) begin
-    context_save <= context_pending ? context_image : '0;
+    for (int slot = 0; slot < 8; slot++)
+      context_save[32 * slot +: 32] <= save[slot] ? entries[slot] : '0;
+    if (context_phase)
+      context_save[255] <= phase;
   end
 
   // ---------------------------------------------------------------------------
@@ -144,15 +226,41 @@ module halfband
   // takes the outermost pairs, whose far tap leaves the line with this shift.
   // Later passes read the shifted line before the next input can arrive.
   logic [PASS_WIDTH-1:0] pass;
+  logic [PASS_WIDTH-1:0] pass_next;
   logic                  pass_active;
 
   assign pass_active = trigger || pass != '0;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    pass_next = pass;
     if (reset || PASSES == 1)
-      pass <= '0;
+      pass_next = '0;
     else if (pass_active)
-      pass <= pass == PASS_WIDTH'(PASSES - 1) ? '0 : pass + 1'b1;
+      pass_next = pass == PASS_WIDTH'(PASSES - 1) ? '0 : pass + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    pass <= pass_next;
+  end
+
+  // Pass copies for each multiplier: near I, near Q, far I, far Q, then the
+  // coefficients of I and Q
+  logic [MULTIPLIERS-1:0][5:0][PASS_WIDTH-1:0] select;
+
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_select
+    for (genvar operand = 0; operand < 6; operand++) begin : g_operand
+      if (PASSES > 1) begin : g_copy
+        logic [PASS_WIDTH-1:0] select_replica;
+
+        always_ff @(posedge clk) begin
+          select_replica <= pass_next;
+        end
+
+        assign select[m][operand] = select_replica;
+      end else begin : g_single
+        assign select[m][operand] = '0;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -185,12 +293,20 @@ module halfband
   iq_t [MULTIPLIERS-1:0] far_sample;
 
   always_comb begin
-    near_sample = near_source[0];
-    far_sample  = far_source[0];
-    for (int p = 1; p < PASSES; p++) begin
-      if (int'(pass) == p) begin
-        near_sample = near_source[p];
-        far_sample  = far_source[p];
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      near_sample[m].i = near_source[0][m].i;
+      near_sample[m].q = near_source[0][m].q;
+      far_sample[m].i  = far_source[0][m].i;
+      far_sample[m].q  = far_source[0][m].q;
+      for (int p = 1; p < PASSES; p++) begin
+        if (int'(select[m][0]) == p)
+          near_sample[m].i = near_source[p][m].i;
+        if (int'(select[m][1]) == p)
+          near_sample[m].q = near_source[p][m].q;
+        if (int'(select[m][2]) == p)
+          far_sample[m].i = far_source[p][m].i;
+        if (int'(select[m][3]) == p)
+          far_sample[m].q = far_source[p][m].q;
       end
     end
   end
@@ -203,37 +319,48 @@ module halfband
   pre_sum_t [MULTIPLIERS-1:0] pre_sum_i;
   pre_sum_t [MULTIPLIERS-1:0] pre_sum_q;
 
-  // The coefficients of the coming pass are selected here, to keep the pass
-  // select out of the multipliers.
-  coefficient_t [MULTIPLIERS-1:0] coefficient;
-  coefficient_t [MULTIPLIERS-1:0] pre_coefficient;
-
-  always_comb begin
-    for (int m = 0; m < MULTIPLIERS; m++) begin
-      coefficient[m] = '0;
-      for (int p = 0; p < PASSES; p++) begin
-        if (int'(pass) == p)
-          coefficient[m] = halfband_coefficients_pkg::coefficient(TAPS, PAIRS - p * MULTIPLIERS - m);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pre_coefficient <= coefficient;
-  end
-
-  // A single-pass filter keeps its constant coefficients, so its multipliers
-  // reduce to adders.
-  coefficient_t [MULTIPLIERS-1:0] multiplier_coefficient;
-
-  assign multiplier_coefficient = PASSES == 1 ? coefficient : pre_coefficient;
-
   always_ff @(posedge clk) begin
     pre_first  <= pass == '0;
     pre_center <= entries[CENTER-1];
     for (int m = 0; m < MULTIPLIERS; m++) begin
       pre_sum_i[m] <= pre_sum_t'(near_sample[m].i) + pre_sum_t'(far_sample[m].i);
       pre_sum_q[m] <= pre_sum_t'(near_sample[m].q) + pre_sum_t'(far_sample[m].q);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Coefficients
+  // ---------------------------------------------------------------------------
+  // The coefficients of the coming pass are registered next to the pre-add,
+  // to keep the pass select out of the multipliers. Only the bits that differ
+  // between passes are registers, one copy for each channel, and the others
+  // stay constant so that the multipliers keep their fixed rows.
+  //
+  // Each copy picks its bit from a vector of constants. Calling the
+  // coefficient function with the pass makes synthesis build a ROM, which
+  // takes the copies in as its read register and merges them.
+  coefficient_t [1:0][MULTIPLIERS-1:0] multiplier_coefficient;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_coefficient
+    for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+      for (genvar b = 0; b < 18; b++) begin : g_bit
+        if (coefficient_varies(m, 5'(b))) begin : g_copy
+          logic [PASSES-1:0] choice;
+          logic              coefficient_replica;
+
+          for (genvar p = 0; p < PASSES; p++) begin : g_choice
+            assign choice[p] = coefficient_bit(p, m, 5'(b));
+          end
+
+          always_ff @(posedge clk) begin
+            coefficient_replica <= choice[select[m][4 + channel]];
+          end
+
+          assign multiplier_coefficient[channel][m][b] = coefficient_replica;
+        end else begin : g_fixed
+          assign multiplier_coefficient[channel][m][b] = coefficient_bit(0, m, 5'(b));
+        end
+      end
     end
   end
 
@@ -253,10 +380,10 @@ module halfband
     partial_first  <= pre_first;
     partial_center <= pre_center;
     for (int m = 0; m < MULTIPLIERS; m++) begin
-      partial_low_i[m]  <= $signed({1'b0, pre_sum_i[m][8:0]}) * multiplier_coefficient[m];
-      partial_low_q[m]  <= $signed({1'b0, pre_sum_q[m][8:0]}) * multiplier_coefficient[m];
-      partial_high_i[m] <= $signed(pre_sum_i[m][16:9]) * multiplier_coefficient[m];
-      partial_high_q[m] <= $signed(pre_sum_q[m][16:9]) * multiplier_coefficient[m];
+      partial_low_i[m]  <= $signed({1'b0, pre_sum_i[m][8:0]}) * multiplier_coefficient[0][m];
+      partial_low_q[m]  <= $signed({1'b0, pre_sum_q[m][8:0]}) * multiplier_coefficient[1][m];
+      partial_high_i[m] <= $signed(pre_sum_i[m][16:9]) * multiplier_coefficient[0][m];
+      partial_high_q[m] <= $signed(pre_sum_q[m][16:9]) * multiplier_coefficient[1][m];
     end
   end
 
@@ -281,14 +408,29 @@ module halfband
     end
   end
 
-  logic group_first;
   sum_t group_i;
   sum_t group_q;
 
   always_ff @(posedge clk) begin
-    group_first <= partial_first;
-    group_i     <= group_sum_i;
-    group_q     <= group_sum_q;
+    group_i <= group_sum_i;
+    group_q <= group_sum_q;
+  end
+
+  // First-pass flags, one for each accumulator
+  logic [1:0] group_first;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_first
+    if (PASSES > 1) begin : g_copy
+      logic first_replica;
+
+      always_ff @(posedge clk) begin
+        first_replica <= partial_first;
+      end
+
+      assign group_first[channel] = first_replica;
+    end else begin : g_single
+      assign group_first[channel] = 1'b1;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -298,8 +440,8 @@ module halfband
   sum_t accumulator_q;
 
   always_ff @(posedge clk) begin
-    accumulator_i <= group_first ? group_i : accumulator_i + group_i;
-    accumulator_q <= group_first ? group_q : accumulator_q + group_q;
+    accumulator_i <= group_first[0] ? group_i : accumulator_i + group_i;
+    accumulator_q <= group_first[1] ? group_q : accumulator_q + group_q;
   end
 
   iq_t result;
@@ -334,9 +476,13 @@ module halfband
       delay_sample[RESULT_STAGE] <= result;
   end
 
-  assign out_valid      = delay_valid[LATENCY-1];
-  assign out_net        = delay_net[LATENCY-1];
-  assign out_decimation = delay_decimation[LATENCY-1];
-  assign out_sample     = delay_sample[LATENCY-1];
+  assign out_valid            = delay_valid[LATENCY-1];
+  assign out_net              = delay_net[LATENCY-1];
+  assign out_decimation       = delay_decimation[LATENCY-1];
+  assign out_sample           = delay_sample[LATENCY-1];
+  assign out_early_valid      = delay_valid[LATENCY-2];
+  assign out_early_net        = delay_net[LATENCY-2];
+  assign out_ahead_valid      = delay_valid[LATENCY-3];
+  assign out_ahead_decimation = delay_decimation[LATENCY-3];
 
 endmodule

@@ -10,31 +10,25 @@ module mixer
   input  logic               in_valid,
   input  logic               in_net,
   input  decimation_t        in_decimation,
-  input  lane_iq_t           in_sample,
-  input  logic signed [15:0] in_sine,
-  input  logic signed [15:0] in_cosine,
+  input  lane_iq_t [1:0]     in_sample,
+  input  logic [1:0][15:0]   in_sine,
+  input  logic [1:0][15:0]   in_cosine,
 
   output logic               out_valid,
   output logic               out_net,
   output decimation_t        out_decimation,
-  output iq_t                out_sample
+  output iq_t                out_sample,
+  output logic               out_ahead_valid,
+  output decimation_t        out_ahead_decimation
 );
 
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
   // Each 12 x 16 product is split on the byte boundary of the sine or cosine
-  // operand. The low byte is taken as unsigned.
-  logic signed [8:0] cosine_low;
-  logic signed [7:0] cosine_high;
-  logic signed [8:0] sine_low;
-  logic signed [7:0] sine_high;
-
-  assign cosine_low  = {1'b0, in_cosine[7:0]};
-  assign cosine_high = in_cosine[15:8];
-  assign sine_low    = {1'b0, in_sine[7:0]};
-  assign sine_high   = in_sine[15:8];
-
+  // operand. The low byte is taken as unsigned. Copy 0 of the sample feeds
+  // the cosine products and copy 1 the sine products, and copies 0 and 1 of
+  // the sine and cosine feed the I and Q products.
   logic               partial_valid;
   logic               partial_net;
   decimation_t        partial_decimation;
@@ -57,14 +51,14 @@ module mixer
   always_ff @(posedge clk) begin
     partial_net        <= in_net;
     partial_decimation <= in_decimation;
-    i_cosine_low       <= in_sample.i * cosine_low;
-    i_cosine_high      <= in_sample.i * cosine_high;
-    q_sine_low         <= in_sample.q * sine_low;
-    q_sine_high        <= in_sample.q * sine_high;
-    q_cosine_low       <= in_sample.q * cosine_low;
-    q_cosine_high      <= in_sample.q * cosine_high;
-    i_sine_low         <= in_sample.i * sine_low;
-    i_sine_high        <= in_sample.i * sine_high;
+    i_cosine_low       <= in_sample[0].i * $signed({1'b0, in_cosine[0][7:0]});
+    i_cosine_high      <= in_sample[0].i * $signed(in_cosine[0][15:8]);
+    q_sine_low         <= in_sample[1].q * $signed({1'b0, in_sine[1][7:0]});
+    q_sine_high        <= in_sample[1].q * $signed(in_sine[1][15:8]);
+    q_cosine_low       <= in_sample[0].q * $signed({1'b0, in_cosine[1][7:0]});
+    q_cosine_high      <= in_sample[0].q * $signed(in_cosine[1][15:8]);
+    i_sine_low         <= in_sample[1].i * $signed({1'b0, in_sine[0][7:0]});
+    i_sine_high        <= in_sample[1].i * $signed(in_sine[0][15:8]);
   end
 
   // ---------------------------------------------------------------------------
@@ -99,27 +93,29 @@ module mixer
   // ---------------------------------------------------------------------------
   // Delay to the HB1 position
   // ---------------------------------------------------------------------------
-  logic        [2:0] delay_valid;
-  logic        [2:0] delay_net;
-  decimation_t [2:0] delay_decimation;
-  iq_t         [2:0] delay_sample;
+  logic        [1:0] delay_valid;
+  logic        [1:0] delay_net;
+  decimation_t [1:0] delay_decimation;
+  iq_t         [1:0] delay_sample;
 
   always_ff @(posedge clk) begin
     if (reset)
       delay_valid <= '0;
     else
-      delay_valid <= {delay_valid[1:0], sum_valid};
+      delay_valid <= {delay_valid[0], sum_valid};
   end
 
   always_ff @(posedge clk) begin
-    delay_net        <= {delay_net[1:0], sum_net};
-    delay_decimation <= {delay_decimation[1:0], sum_decimation};
-    delay_sample     <= {delay_sample[1:0], sum_sample};
+    delay_net        <= {delay_net[0], sum_net};
+    delay_decimation <= {delay_decimation[0], sum_decimation};
+    delay_sample     <= {delay_sample[0], sum_sample};
   end
 
-  assign out_valid      = delay_valid[2];
-  assign out_net        = delay_net[2];
-  assign out_decimation = delay_decimation[2];
-  assign out_sample     = delay_sample[2];
+  assign out_valid            = delay_valid[1];
+  assign out_net              = delay_net[1];
+  assign out_decimation       = delay_decimation[1];
+  assign out_sample           = delay_sample[1];
+  assign out_ahead_valid      = sum_valid;
+  assign out_ahead_decimation = sum_decimation;
 
 endmodule

@@ -22,29 +22,71 @@ module nco
   output logic               out_valid,
   output logic               out_net,
   output decimation_t        out_decimation,
-  output lane_iq_t           out_sample,
-  output logic signed [15:0] out_sine,
-  output logic signed [15:0] out_cosine
+  output lane_iq_t [1:0]     out_sample,
+  output logic [1:0][15:0]   out_sine,
+  output logic [1:0][15:0]   out_cosine
 );
 
   // ---------------------------------------------------------------------------
   // Context registers
   // ---------------------------------------------------------------------------
+  // Restore and save enables have one scalar copy per 32-bit field, named
+  // *_replica so that synthesis keeps them apart. A copy has no reset,
+  // because the load it follows is reset in the sequencer.
   logic        context_hit;
-  logic        context_pending;
   logic [63:0] context_restored;
+  logic [1:0]  restore;
+  logic [1:0]  save;
 
   assign context_hit = context_load && context_word == 5'(WORD_NCO);
 
   always_ff @(posedge clk) begin
+    context_restored <= context_restore;
+  end
+
+  for (genvar field = 0; field < 2; field++) begin : g_context
+    logic restore_replica;
+    logic save_replica;
+
+    always_ff @(posedge clk) begin
+      restore_replica <= context_hit;
+      save_replica    <= context_hit;
+    end
+
+    assign restore[field] = restore_replica;
+    assign save[field]    = save_replica;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+  // The phase steps one cycle after the issue, so that its enables and the
+  // frequency select come from registers next to the accumulator. The mixer
+  // gives back that cycle.
+  logic        input_valid;
+  logic        input_net;
+  decimation_t input_decimation;
+  lane_iq_t    input_sample;
+  logic [31:0] input_frequency;
+  logic        phase_step;
+  logic        phase_load;
+  logic        frequency_load;
+
+  always_ff @(posedge clk) begin
     if (reset)
-      context_pending <= 1'b0;
+      input_valid <= 1'b0;
     else
-      context_pending <= context_hit;
+      input_valid <= in_valid;
   end
 
   always_ff @(posedge clk) begin
-    context_restored <= context_restore;
+    input_net        <= in_net;
+    input_decimation <= in_decimation;
+    input_sample     <= in_sample;
+    input_frequency  <= freq_value;
+    phase_step       <= in_valid;
+    phase_load       <= freq_load;
+    frequency_load   <= in_valid && freq_load;
   end
 
   // ---------------------------------------------------------------------------
@@ -58,45 +100,53 @@ module nco
   // A frequency load takes effect from this sample's phase step on. Both
   // sums are formed so that the late load only selects.
   assign phase_held   = phase + frequency;
-  assign phase_loaded = phase + freq_value;
+  assign phase_loaded = phase + input_frequency;
 
   always_ff @(posedge clk) begin
-    if (context_pending) begin
-      phase     <= context_restored[31:0];
-      frequency <= context_restored[63:32];
-    end else if (in_valid) begin
-      phase     <= freq_load ? phase_loaded : phase_held;
-      frequency <= freq_load ? freq_value : frequency;
-    end
+    if (restore[0])
+      phase <= context_restored[31:0];
+    else if (phase_step)
+      phase <= phase_load ? phase_loaded : phase_held;
   end
 
   always_ff @(posedge clk) begin
-    context_save <= context_pending ? {frequency, phase} : '0;
+    if (restore[1])
+      frequency <= context_restored[63:32];
+    else if (frequency_load)
+      frequency <= input_frequency;
+  end
+
+  always_ff @(posedge clk) begin
+    context_save[31:0]  <= save[0] ? phase : '0;
+    context_save[63:32] <= save[1] ? frequency : '0;
   end
 
   // ---------------------------------------------------------------------------
   // Table address
   // ---------------------------------------------------------------------------
+  // Each table has its own address register
   logic        lookup_valid;
   logic        lookup_net;
   decimation_t lookup_decimation;
   lane_iq_t    lookup_sample;
   logic [1:0]  lookup_quadrant;
-  logic [7:0]  lookup_index;
+  logic [7:0]  lookup_direct;
+  logic [7:0]  lookup_mirror;
 
   always_ff @(posedge clk) begin
     if (reset)
       lookup_valid <= 1'b0;
     else
-      lookup_valid <= in_valid;
+      lookup_valid <= input_valid;
   end
 
   always_ff @(posedge clk) begin
-    lookup_net        <= in_net;
-    lookup_decimation <= in_decimation;
-    lookup_sample     <= in_sample;
+    lookup_net        <= input_net;
+    lookup_decimation <= input_decimation;
+    lookup_sample     <= input_sample;
     lookup_quadrant   <= phase[31:30];
-    lookup_index      <= phase[29:22];
+    lookup_direct     <= phase[29:22];
+    lookup_mirror     <= ~phase[29:22];
   end
 
   // ---------------------------------------------------------------------------
@@ -106,12 +156,12 @@ module nco
   logic [14:0] mirror_value;
 
   nco_table u_table_direct (
-    .index (lookup_index),
+    .index (lookup_direct),
     .value (direct_value)
   );
 
   nco_table u_table_mirror (
-    .index (~lookup_index),
+    .index (lookup_mirror),
     .value (mirror_value)
   );
 
@@ -162,9 +212,23 @@ module nco
   always_ff @(posedge clk) begin
     out_net        <= table_net;
     out_decimation <= table_decimation;
-    out_sample     <= table_sample;
-    out_sine       <= sine_next;
-    out_cosine     <= cosine_next;
+  end
+
+  // Output copies, each feeding half of the mixer products
+  for (genvar copy = 0; copy < 2; copy++) begin : g_output
+    lane_iq_t           sample_replica;
+    logic signed [15:0] sine_replica;
+    logic signed [15:0] cosine_replica;
+
+    always_ff @(posedge clk) begin
+      sample_replica <= table_sample;
+      sine_replica   <= sine_next;
+      cosine_replica <= cosine_next;
+    end
+
+    assign out_sample[copy] = sample_replica;
+    assign out_sine[copy]   = sine_replica;
+    assign out_cosine[copy] = cosine_replica;
   end
 
 endmodule

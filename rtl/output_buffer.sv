@@ -8,7 +8,7 @@ module output_buffer (
 
   input  logic          in_valid,
   input  ddc_pkg::iq_t  in_sample,
-  output logic [10:0]   free_count,
+  output logic          room,
 
   output logic [31:0]   m_axis_tdata,
   output logic          m_axis_tvalid,
@@ -58,8 +58,9 @@ module output_buffer (
   logic             write_macro;
   logic             read_macro;
   logic             issue;
-  logic             stream_free;
+  logic             output_open;
   logic             slot_ready;
+  logic             emit_sample;
   logic             emit_word_done;
   logic             packer_take;
 
@@ -71,15 +72,15 @@ module output_buffer (
   assign issue          = stored_words != 10'd0 && queue_count != 3'd4 &&
                           !(word_ready && write_macro == read_macro);
 
-  assign stream_free    = !m_axis_tvalid || m_axis_tready;
   assign slot_ready     = slot_valid[emit_slot];
-  assign emit_word_done = stream_free && slot_ready && emit_half;
+  assign emit_sample    = output_open && slot_ready;
+  assign emit_word_done = emit_sample && emit_half;
 
   // A lone first half leaves straight from the packer once nothing older is
   // buffered, so the last sample of an odd slice is not held back. A stored
   // word is read in the cycle after its write unless the queue is full, so an
   // empty queue also means that no word waits in the buffers.
-  assign packer_take    = stream_free && packer_valid && !arrival_valid && queue_count == 3'd0;
+  assign packer_take    = output_open && packer_valid && !arrival_valid && queue_count == 3'd0;
 
   always_ff @(posedge clk_gated) begin
     if (reset) begin
@@ -111,7 +112,25 @@ module output_buffer (
     end
   end
 
-  assign free_count = 11'd1024 - {stored_words, 1'b0} - {10'd0, packer_valid};
+  // ---------------------------------------------------------------------------
+  // Room flag
+  // ---------------------------------------------------------------------------
+  // The flag is formed from registered counts and so lags by a cycle. When it
+  // falls, the requests of the last 60 cycles are still in the engine and give
+  // at most 31 samples, so at least 32 of the 64 places stay free.
+  localparam int ROOM_SAMPLES = 64;
+
+  logic [10:0] free_places;
+
+  assign free_places = 11'd1024 - {stored_words, 1'b0} - {10'd0, packer_valid};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room <= 1'b1;
+    end else begin
+      room <= free_places >= 11'(ROOM_SAMPLES);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Buffer input registers
@@ -200,10 +219,9 @@ module output_buffer (
 
   always_ff @(posedge clk_gated) begin
     if (reset) begin
-      slot_valid    <= '0;
-      emit_slot     <= '0;
-      emit_half     <= 1'b0;
-      m_axis_tvalid <= 1'b0;
+      slot_valid <= '0;
+      emit_slot  <= '0;
+      emit_half  <= 1'b0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (fetch_second && fetch_second_slot == 2'(slot)) begin
@@ -213,10 +231,7 @@ module output_buffer (
         end
       end
 
-      if (stream_free) begin
-        m_axis_tvalid <= slot_ready || packer_take;
-      end
-      if (stream_free && slot_ready) begin
+      if (emit_sample) begin
         emit_half <= !emit_half;
         if (emit_half) begin
           emit_slot <= emit_slot + 2'd1;
@@ -226,25 +241,66 @@ module output_buffer (
   end
 
   logic [63:0] emit_word;
+  logic [31:0] push_data;
+  logic        push;
 
   assign emit_word = slot_data[emit_slot];
+  assign push      = emit_sample || packer_take;
+  always_comb begin
+    if (!emit_sample) begin
+      push_data = packer_sample;
+    end else if (emit_half) begin
+      push_data = emit_word[63:32];
+    end else begin
+      push_data = emit_word[31:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream register and skid register
+  // ---------------------------------------------------------------------------
+  // tready only moves the two output registers. The reader above sees the
+  // skid register instead, so a stalled beat takes one more sample into it.
+  logic        stream_free;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+
+  assign stream_free = !m_axis_tvalid || m_axis_tready;
+  assign output_open = !skid_valid;
 
   always_ff @(posedge clk_gated) begin
-    if (stream_free && slot_ready) begin
-      m_axis_tdata <= emit_half ? emit_word[63:32] : emit_word[31:0];
-    end else if (packer_take) begin
-      m_axis_tdata <= packer_sample;
+    if (reset) begin
+      m_axis_tvalid <= 1'b0;
+      skid_valid    <= 1'b0;
+    end else if (stream_free) begin
+      m_axis_tvalid <= skid_valid || push;
+      skid_valid    <= 1'b0;
+    end else if (push) begin
+      skid_valid    <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (push) begin
+      skid_data <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (stream_free) begin
+      m_axis_tdata <= skid_valid ? skid_data : push_data;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Wake term
   // ---------------------------------------------------------------------------
-  // Only the arrival register runs on the free clock. A closed gate stops the
-  // rest as a whole, so apart from the arrival each term need only keep the
-  // work moving. Stored words need no term of their own: a word is read out
-  // in the cycle after its write, which the packer term still covers, and the
-  // queue term takes over from there.
+  // Only the arrival register and the room flag run on the free clock. A
+  // closed gate stops the rest as a whole, so apart from the arrival each term
+  // need only keep the work moving. Stored words need no term of their own: a
+  // word is read out in the cycle after its write, which the packer term still
+  // covers, and the queue term takes over from there. A full skid register
+  // always comes with tvalid high.
   always_ff @(posedge clk) begin
     if (reset) begin
       wake <= 1'b0;

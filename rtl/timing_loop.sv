@@ -7,9 +7,10 @@ module timing_loop
   input  logic             clk,
   input  logic             reset,
 
-  input  logic             in_net,
+  input  logic             in_early_net,
   input  logic             step_valid,
   input  logic             detector_valid,
+  input  logic             detector_early_valid,
   input  iq_t              detector_sample,
 
   input  logic [1:0][23:0] timing_interval,
@@ -33,28 +34,65 @@ module timing_loop
   localparam logic signed [33:0] INTERVAL_MIN = 34'sd4194304;
   localparam logic signed [33:0] INTERVAL_MAX = 34'sd8388607;
 
+  // Control registers that would reach more than about 32 flops are copied,
+  // one copy per group of loads, each named *_replica. Synthesis keeps such
+  // registers apart but still folds equal bits within one vector register,
+  // so no copy holds the same bit twice. A copy has no reset, because the
+  // registers it follows are reset one or two cycles earlier.
+
   // ---------------------------------------------------------------------------
   // Context registers
   // ---------------------------------------------------------------------------
-  // The Farrow owns the low 120 bits of word 15.
-  logic         context_hit;
-  logic         context_pending;
-  logic         context_queue;
+  // The Farrow owns the low 120 bits of word 15. Field restores: interval and
+  // strobe, accumulator, v[j-1], v[j-2], pointers.
+  logic         field_hit;
+  logic         queue_hit;
   logic [255:0] context_restored;
+  logic [4:0]   restore_field;
+  logic [7:0]   restore_queue;
+  logic [7:0]   save_field;
+  logic [7:0]   save_queue;
 
-  assign context_hit = context_load
-                    && (context_word == 5'(WORD_FARROW) || context_word == 5'(WORD_TIMING));
+  assign field_hit = context_load && context_word == 5'(WORD_FARROW);
+  assign queue_hit = context_load && context_word == 5'(WORD_TIMING);
 
   always_ff @(posedge clk) begin
-    if (reset)
-      context_pending <= 1'b0;
-    else
-      context_pending <= context_hit;
+    context_restored <= context_restore;
   end
 
-  always_ff @(posedge clk) begin
-    context_queue    <= context_word == 5'(WORD_TIMING);
-    context_restored <= context_restore;
+  for (genvar field = 0; field < 5; field++) begin : g_field
+    logic restore_replica;
+
+    always_ff @(posedge clk) begin
+      restore_replica <= field_hit;
+    end
+
+    assign restore_field[field] = restore_replica;
+  end
+
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic restore_replica;
+    logic save_replica;
+
+    always_ff @(posedge clk) begin
+      restore_replica <= queue_hit;
+      save_replica    <= queue_hit;
+    end
+
+    assign restore_queue[group] = restore_replica;
+    assign save_queue[group]    = save_replica;
+
+    if (group >= 3) begin : g_field_save
+      logic field_replica;
+
+      always_ff @(posedge clk) begin
+        field_replica <= field_hit;
+      end
+
+      assign save_field[group] = field_replica;
+    end else begin : g_farrow_bits
+      assign save_field[group] = 1'b0;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -64,35 +102,72 @@ module timing_loop
   // five bits wide, so a full queue reads as a write pointer 16 ahead.
   value_t [TIMING_DELAY-1:0] queue;
   logic [4:0]                read_pointer;
+  logic [4:0]                read_next;
   logic [4:0]                write_pointer;
   logic                      error_valid;
   value_t                    error;
 
   always_ff @(posedge clk) begin
-    if (context_pending && context_queue)
-      queue <= context_restored;
+    for (int entry = 0; entry < TIMING_DELAY; entry++) begin
+      if (restore_queue[entry / 2])
+        queue[entry] <= context_restored[16 * entry +: 16];
+      else if (error_valid && write_pointer[3:0] == 4'(entry))
+        queue[entry] <= error;
+    end
+  end
+
+  always_comb begin
+    read_next = read_pointer;
+    if (restore_field[4])
+      read_next = context_restored[F15_ERR_RD +: 5];
+    else if (step_valid)
+      read_next = read_pointer + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    read_pointer <= read_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore_field[4])
+      write_pointer <= context_restored[F15_ERR_WR +: 5];
     else if (error_valid)
-      queue[write_pointer[3:0]] <= error;
+      write_pointer <= write_pointer + 5'd1;
   end
 
   // The head is registered, and the read pointer moves in the step cycle, so
   // the head is current again two cycles later when the next step can come.
+  // Each nibble of the head has its own copy of the read pointer.
   value_t head;
+  value_t head_next;
+
+  for (genvar part = 0; part < 4; part++) begin : g_head
+    logic [3:0] read_replica;
+
+    always_ff @(posedge clk) begin
+      read_replica <= read_next[3:0];
+    end
+
+    assign head_next[4 * part +: 4] = queue[read_replica][4 * part +: 4];
+  end
 
   always_ff @(posedge clk) begin
-    head <= queue[read_pointer[3:0]];
+    head <= head_next;
   end
 
   // ---------------------------------------------------------------------------
   // PI filter and interval
   // ---------------------------------------------------------------------------
-  logic step_pending;
+  // The settings of the network at the Farrow input are selected one cycle
+  // ahead, from the HB3 net of that cycle.
+  logic [23:0] nominal;
+  logic [4:0]  proportional_shift;
+  logic [4:0]  integral_shift;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      step_pending <= 1'b0;
-    else
-      step_pending <= step_valid;
+    nominal            <= timing_interval[in_early_net];
+    proportional_shift <= timing_kp[in_early_net];
+    integral_shift     <= timing_ki[in_early_net];
   end
 
   // The loop takes two cycles. Both sums with the head error are formed at the
@@ -104,8 +179,8 @@ module timing_loop
   logic signed [25:0] nominal_less_proportional;
 
   always_ff @(posedge clk) begin
-    accumulator_sum           <= 33'(accumulator) + 33'(head >>> timing_ki[in_net]);
-    nominal_less_proportional <= $signed({2'b0, timing_interval[in_net]}) - 26'(head >>> timing_kp[in_net]);
+    accumulator_sum           <= 33'(accumulator) + 33'(head >>> integral_shift);
+    nominal_less_proportional <= $signed({2'b0, nominal}) - 26'(head >>> proportional_shift);
   end
 
   logic signed [31:0] accumulator_next;
@@ -129,47 +204,90 @@ module timing_loop
       interval_next = interval_sum[23:0];
   end
 
+  // Update enables: interval, accumulator
+  logic [1:0] update;
+
+  for (genvar field = 0; field < 2; field++) begin : g_update
+    logic update_replica;
+
+    always_ff @(posedge clk) begin
+      update_replica <= step_valid;
+    end
+
+    assign update[field] = update_replica;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore_field[0])
+      interval <= context_restored[F15_INTERVAL +: 24];
+    else if (update[0])
+      interval <= interval_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore_field[1])
+      accumulator <= context_restored[F15_ACC +: 32];
+    else if (update[1])
+      accumulator <= accumulator_next;
+  end
+
   // ---------------------------------------------------------------------------
   // Gardner detector
   // ---------------------------------------------------------------------------
+  // Sample enables, copies of the Farrow valid one cycle ahead: v[j-1] and
+  // the strobe, v[j-2]
+  logic [1:0] detect;
+
+  for (genvar field = 0; field < 2; field++) begin : g_detect
+    logic detect_replica;
+
+    always_ff @(posedge clk) begin
+      detect_replica <= detector_early_valid;
+    end
+
+    assign detect[field] = detect_replica;
+  end
+
   value_t [1:0] previous;
   value_t [1:0] before_previous;
   logic         strobe;
 
   always_ff @(posedge clk) begin
-    if (context_pending && !context_queue) begin
-      interval        <= context_restored[F15_INTERVAL +: 24];
-      accumulator     <= context_restored[F15_ACC +: 32];
-      previous        <= context_restored[F15_V1 +: 32];
-      before_previous <= context_restored[F15_V2 +: 32];
-      strobe          <= context_restored[F15_STROBE];
-      read_pointer    <= context_restored[F15_ERR_RD +: 5];
-      write_pointer   <= context_restored[F15_ERR_WR +: 5];
-    end else begin
-      if (step_valid)
-        read_pointer <= read_pointer + 5'd1;
-      if (step_pending) begin
-        interval    <= interval_next;
-        accumulator <= accumulator_next;
-      end
-      if (detector_valid) begin
-        previous        <= detector_sample;
-        before_previous <= previous;
-        strobe          <= ~strobe;
-      end
-      if (error_valid)
-        write_pointer <= write_pointer + 5'd1;
-    end
+    if (restore_field[2])
+      previous <= context_restored[F15_V1 +: 32];
+    else if (detect[0])
+      previous <= detector_sample;
   end
 
   always_ff @(posedge clk) begin
-    if (!context_pending)
-      context_save <= '0;
-    else if (context_queue)
-      context_save <= queue;
-    else
-      context_save <= {5'b0, write_pointer, read_pointer, strobe, before_previous, previous,
-                       accumulator, interval, 120'b0};
+    if (restore_field[0])
+      strobe <= context_restored[F15_STROBE];
+    else if (detect[0])
+      strobe <= ~strobe;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore_field[3])
+      before_previous <= context_restored[F15_V2 +: 32];
+    else if (detect[1])
+      before_previous <= previous;
+  end
+
+  // Save register
+  logic [255:0] field_image;
+
+  assign field_image = {5'b0, write_pointer, read_pointer, strobe, before_previous, previous,
+                        accumulator, interval, 120'b0};
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 8; group++) begin
+      if (save_queue[group])
+        context_save[32 * group +: 32] <= queue[2 * group +: 2];
+      else if (save_field[group])
+        context_save[32 * group +: 32] <= field_image[32 * group +: 32];
+      else
+        context_save[32 * group +: 32] <= '0;
+    end
   end
 
   // One multiplier serves both channels, I in the output cycle and Q in the
@@ -190,13 +308,26 @@ module timing_loop
     quadrature_oldest <= before_previous[1];
   end
 
+  // Operand selects: oldest, middle, newest
+  logic [2:0] hold;
+
+  for (genvar operand = 0; operand < 3; operand++) begin : g_hold
+    logic quadrature_replica;
+
+    always_ff @(posedge clk) begin
+      quadrature_replica <= detector_valid;
+    end
+
+    assign hold[operand] = quadrature_replica;
+  end
+
   value_t oldest;
   value_t middle;
   value_t newest;
 
-  assign oldest = quadrature_pending ? quadrature_oldest : before_previous[0];
-  assign middle = quadrature_pending ? before_previous[1] : previous[0];
-  assign newest = quadrature_pending ? previous[1] : detector_sample.i;
+  assign oldest = hold[0] ? quadrature_oldest : before_previous[0];
+  assign middle = hold[1] ? before_previous[1] : previous[0];
+  assign newest = hold[2] ? previous[1] : detector_sample.i;
 
   logic        difference_valid;
   logic        difference_quadrature;
