@@ -1199,6 +1199,8 @@ module dalkey_ddc_tb;
     full_case("decimation8");
     core_reset_quiet();
     full_case("saturate");
+    core_reset_quiet();
+    full_case("interval_limits");
   endtask
 
   // ===========================================================================
