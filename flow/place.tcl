@@ -48,6 +48,12 @@ repair_design
 repair_timing -setup -repair_tns 100
 
 detailed_placement
+
+# Legalization costs about 15 ps on the worst paths, so timing is repaired
+# once more on the legal placement, and the moved cells are legalized again.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 # Buffers from repair join the supplies
@@ -99,8 +105,7 @@ gui::show [join [list \
     "gui::fit" \
     "gui::set_display_controls {Nets/Power} visible false" \
     "gui::set_display_controls {Nets/Ground} visible false" \
-    "save_image -resolution 0.25 $out_dir/$design.png" \
-    "save_image -resolution 0.6 $out_dir/${design}_small.png"] "; "] false
+    "save_image -resolution 0.25 $out_dir/$design.png"] "; "] false
 if {![file exists $out_dir/$design.png]} {
     error "no picture written"
 }

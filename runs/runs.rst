@@ -1,0 +1,52 @@
+==========================================================
+Dalkey-DDC receive channelizer: implementation runs
+==========================================================
+
+.. sectnum::
+
+Runs
+====
+
+The following table lists every implementation run that decided something.
+Timing is at SS with ideal clocks, 5% derates and the specification's
+uncertainties. Overflow and DRC need a routed design, so they are "n/a"
+before routing, as are figures that a run did not record. Area is the
+placed design area that OpenROAD reports, macros included. The records give the cause and fix of each group.
+
+====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
+Run   Commit      Stage   WNS (ps)   TNS (ns)  Hold (ps)  Ovfl    DRC       Area (um2)       Note
+====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
+P1    before      place   -711.5     -798.1    n/a        n/a     n/a       n/a              ABC buffer chains
+      c725fa6
+P2    c725fa6     place   -920.9     -2,197.8  n/a        n/a     n/a       23,950 design    merged swap registers, slew chains
+P3    c725fa6     place   -282.8     -355.0    n/a        n/a     n/a       24,392 design    fanout limit and repair_timing
+P4    c725fa6     place   -257.3     -311.1    n/a        n/a     n/a       24,310 design    engine RTL changing during the run
+P5    c725fa6     place   -272.8     -362.3    +22.7      n/a     n/a       n/a              engine RTL changing during the run
+P6    7744e2f     place   -84.1      -26.2     n/a        n/a     n/a       n/a              replicated controls, HB1_TAPS 15
+P7    7744e2f     place   -63.4      -0.65     +22.2      n/a     n/a       24,424 design    second repair after legalization
+====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
+
+The function runs of the sign-off command are listed below. F1 to F3 ran
+``signoff run --only lock,design,bench`` (F2 also coverage and mutants).
+
+====  ==========  =========================================================
+Run   Commit      Result
+====  ==========  =========================================================
+F1    c725fa6     bench 14 of 16: lane_clock and switching failed
+F2    7fb55a8     bench 16 of 16; coverage 99.32% lines and branches;
+                  mutants 29 of 30 overall, 19 of 20 control
+F3    7744e2f     bench 16 of 16, HB1_TAPS 15
+F4    fca6f71     bench 16 of 16; mutants 29 of 30 overall, 19 of 20
+                  control (upper interval clamp now caught)
+====  ==========  =========================================================
+
+Records
+=======
+
+=====================================  ===================================================
+Record                                 Runs
+=====================================  ===================================================
+placement_first_netlist.rst            P1 to P5, first full-size netlist, HB1_TAPS 23
+placement_replicated.rst               P6, replicated controls, registered scheduler,
+                                       HB1_TAPS 15
+=====================================  ===================================================
