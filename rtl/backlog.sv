@@ -95,8 +95,9 @@ module backlog (
     end
   end
 
+  // Every sample taken is copied, and the copy is used only after a conflict
   always_ff @(posedge clk_port) begin
-    if (accept && conflict) begin
+    if (take) begin
       holding_sample <= in_sample;
     end
   end
@@ -113,13 +114,24 @@ module backlog (
 
   assign write_sample = holding_valid ? holding_sample : in_sample;
 
+  // The read request only steers the addresses and enables. Write data is
+  // loaded while its bank is next in line, and the bank moves on with each
+  // launch, so the data holds through the macro write. A load that is not
+  // launched is never written.
+  always_ff @(posedge clk_port) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (write_bank == 2'(bank)) begin
+        bank_data[bank] <= write_sample;
+      end
+    end
+  end
+
   always_ff @(posedge clk_port) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (read_request && request_bank == 2'(bank)) begin
         bank_address[bank] <= request_index[9:2];
-      end else if (launch && write_bank == 2'(bank)) begin
+      end else begin
         bank_address[bank] <= write_index[9:2];
-        bank_data[bank]    <= write_sample;
       end
     end
   end

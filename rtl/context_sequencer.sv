@@ -127,11 +127,11 @@ module context_sequencer
 
   logic        other;
   logic [1:0]  has_work;
+  logic [1:0]  request_ready;
   logic        active_work;
   logic        slice_over;
   logic        switch_allowed;
   logic        requests_open;
-  logic        slice_end_switch;
   logic        restart_active;
   logic        leave_active;
   logic        decide;
@@ -142,14 +142,14 @@ module context_sequencer
 
   // Both terms are registers in their own units, so no path runs from the
   // backlog or output buffer counts through this decision
-  assign has_work = backlog_not_empty & output_room;
+  assign has_work      = backlog_not_empty & output_room;
+  assign request_ready = has_work & ~reset_pending & ~network_reset;
 
   assign other            = ~active;
-  assign active_work      = has_work[active] && !reset_pending[active] && !network_reset[active];
+  assign active_work      = request_ready[active];
   assign slice_over       = !active_work || slice_count[10];
   assign switch_allowed   = switch_step >= 7'(MIN_SLICE);
   assign requests_open    = switch_step >= 7'(FIRST_REQUEST);
-  assign slice_end_switch = switch_allowed && ready[other] && slice_count[10];
   assign restart_active   = reset_pending[active] && !lane_reset[active] && has_work[active];
   assign leave_active     = ready[other] && (slice_over || reset_pending[active]);
 
@@ -166,15 +166,38 @@ module context_sequencer
     end
   end
 
-  // While the active network has work, a switch can only come from the end of
-  // a full slice, so the request is formed without the rest of the decision.
   assign self_switch = resident && (incoming == active);
-  assign serve       = resident && requests_open && active_work && !slice_end_switch;
+
+  // While the active network has work, a switch can only come from the end of
+  // a full slice, so the request needs none of the rest of the decision. The
+  // window flag (resident, this network active, first request slot reached)
+  // is formed a cycle ahead, because active and the step count fan out across
+  // the sequencer. A plain copy of active would be merged back into it.
+  logic [1:0] request_window;
+  logic       request_slice_end;
+
+  always_ff @(posedge clk) begin
+    for (int net = 0; net < 2; net++) begin
+      if (reset) begin
+        request_window[net] <= 1'b0;
+      end else begin
+        request_window[net] <= !decide && resident && (active == 1'(net))
+                               && (step_next >= 7'(FIRST_REQUEST));
+      end
+    end
+  end
+
+  assign request_slice_end = switch_allowed && slice_count[10]
+                             && ((request_window[NET_A] && ready[NET_B])
+                                 || (request_window[NET_B] && ready[NET_A]));
 
   always_comb begin
-    read_request = '0;
-    read_request[active] = serve;
+    for (int net = 0; net < 2; net++) begin
+      read_request[net] = request_window[net] && request_ready[net] && !request_slice_end;
+    end
   end
+
+  assign serve = read_request[NET_A] || read_request[NET_B];
 
   always_comb begin
     if (decide) begin

@@ -47,6 +47,9 @@ module output_buffer (
   logic [8:0]       write_word;
   logic [8:0]       read_word;
   logic [9:0]       stored_words;
+  logic [9:0]       stored_next;
+  logic             words_stored;
+  logic             same_macro;
   logic [2:0]       queue_count;
 
   logic [3:0]       slot_valid;
@@ -68,9 +71,10 @@ module output_buffer (
   assign write_macro    = write_word[0];
   assign read_macro     = read_word[0];
 
-  // A write has the macro first and a read to it waits a cycle
-  assign issue          = stored_words != 10'd0 && queue_count != 3'd4 &&
-                          !(word_ready && write_macro == read_macro);
+  // A write has the macro first and a read to it waits a cycle. The terms
+  // are flags kept beside the counts, so the read does not wait for a count
+  // compare or for the wide write-macro select.
+  assign issue          = words_stored && queue_count != 3'd4 && !(word_ready && same_macro);
 
   assign slot_ready     = slot_valid[emit_slot];
   assign emit_sample    = output_open && slot_ready;
@@ -82,12 +86,22 @@ module output_buffer (
   // empty queue also means that no word waits in the buffers.
   assign packer_take    = output_open && packer_valid && !arrival_valid && queue_count == 3'd0;
 
+  always_comb begin
+    case ({word_ready, issue})
+      2'b10:   stored_next = stored_words + 10'd1;
+      2'b01:   stored_next = stored_words - 10'd1;
+      default: stored_next = stored_words;
+    endcase
+  end
+
   always_ff @(posedge clk_gated) begin
     if (reset) begin
       packer_valid <= 1'b0;
       write_word   <= '0;
       read_word    <= '0;
       stored_words <= '0;
+      words_stored <= 1'b0;
+      same_macro   <= 1'b1;
       queue_count  <= '0;
     end else begin
       if (arrival_valid) begin
@@ -101,7 +115,9 @@ module output_buffer (
       if (issue) begin
         read_word <= read_word + 9'd1;
       end
-      stored_words <= stored_words + {9'd0, word_ready} - {9'd0, issue};
+      stored_words <= stored_next;
+      words_stored <= word_ready || (stored_words > {9'd0, issue});
+      same_macro   <= (write_macro ^ word_ready) == (read_macro ^ issue);
       queue_count  <= queue_count + {2'd0, issue} - {2'd0, emit_word_done};
     end
   end
