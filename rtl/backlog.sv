@@ -27,19 +27,20 @@ module backlog (
   // ---------------------------------------------------------------------------
   // Write and read indices
   // ---------------------------------------------------------------------------
-  logic [9:0]        write_index;
-  logic [9:0]        request_index;
-  logic [1:0]        write_bank;
-  logic [1:0]        request_bank;
+  logic [9:0]  write_index;
+  logic [9:0]  request_index;
+  logic [1:0]  write_bank;
+  logic [1:0]  request_bank;
 
-  logic              holding_valid;
-  ddc_pkg::lane_iq_t holding_sample;
+  logic        holding_valid;
+  logic [9:0]  holding_index;
+  logic [9:0]  launch_index;
 
-  logic              take;
-  logic              full;
-  logic              accept;
-  logic              conflict;
-  logic              launch;
+  logic        take;
+  logic        full;
+  logic        accept;
+  logic        conflict;
+  logic        launch;
 
   assign write_bank   = write_index[1:0];
   assign request_bank = request_index[1:0];
@@ -47,26 +48,24 @@ module backlog (
   // The FIFO hands over a sample only while the port clock is running. A held
   // write always goes out in the next cycle, because reads walk the banks in
   // order and the next read is to another bank.
-  assign in_ready = port_wake && !holding_valid && !clear;
-  assign take     = in_valid && in_ready;
-  assign full     = level == 11'd1024;
-  assign accept   = take && !full;
-  assign conflict = read_request && request_bank == write_bank;
-  assign launch   = ((accept && !conflict) || holding_valid) && !clear;
+  assign in_ready     = port_wake && !holding_valid && !clear;
+  assign take         = in_valid && in_ready;
+  assign full         = level == 11'd1024;
+  assign accept       = take && !full;
+  assign conflict     = read_request && request_bank == write_bank;
+  assign launch       = ((accept && !conflict) || holding_valid) && !clear;
+  assign launch_index = holding_valid ? holding_index : write_index;
 
-  // The request arrives late from the scheduler, so it only selects between
-  // counts formed in advance.
-  logic [10:0] level_up;
-  logic [10:0] level_down;
+  // The write index and the level count a sample when it is accepted, so
+  // neither waits for the late read request. A held sample can be counted
+  // at once: it met a read of its own bank, so at least three older samples
+  // are stored and its own read comes four or more cycles later.
   logic [10:0] level_next;
 
-  assign level_up   = level + 11'd1;
-  assign level_down = level - 11'd1;
-
   always_comb begin
-    case ({launch, read_request})
-      2'b10:   level_next = level_up;
-      2'b01:   level_next = level_down;
+    case ({accept, read_request})
+      2'b10:   level_next = level + 11'd1;
+      2'b01:   level_next = level - 11'd1;
       default: level_next = level;
     endcase
   end
@@ -81,57 +80,62 @@ module backlog (
       write_strobe  <= 1'b0;
       overflow      <= 1'b0;
     end else begin
-      if (launch) begin
+      if (accept) begin
         write_index <= write_index + 10'd1;
       end
       if (read_request) begin
         request_index <= request_index + 10'd1;
       end
       level         <= level_next;
-      not_empty     <= launch || (level > {10'd0, read_request});
+      not_empty     <= accept || (level > {10'd0, read_request});
       holding_valid <= accept && conflict;
       write_strobe  <= launch;
       overflow      <= take && full;
     end
   end
 
-  // Every sample taken is copied, and the copy is used only after a conflict
   always_ff @(posedge clk_port) begin
     if (take) begin
-      holding_sample <= in_sample;
+      holding_index <= write_index;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Bank input registers
   // ---------------------------------------------------------------------------
-  logic [3:0]        bank_enable;
-  logic [3:0]        bank_write;
-  logic [3:0][7:0]   bank_address;
-  logic [3:0][23:0]  bank_data;
-  logic [3:0][31:0]  bank_read_data;
-  ddc_pkg::lane_iq_t write_sample;
+  logic [3:0]       bank_enable;
+  logic [3:0]       bank_write;
+  logic [3:0][7:0]  bank_address;
+  logic [3:0][23:0] bank_data;
+  logic [3:0][31:0] bank_read_data;
+  logic [3:0]       read_hit;
+  logic [3:0]       write_hit;
 
-  assign write_sample = holding_valid ? holding_sample : in_sample;
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_hit[bank]  = read_request && request_bank == 2'(bank);
+      write_hit[bank] = launch && launch_index[1:0] == 2'(bank);
+    end
+  end
 
-  // The read request only steers the addresses and enables. Write data is
-  // loaded while its bank is next in line, and the bank moves on with each
-  // launch, so the data holds through the macro write. A load that is not
-  // launched is never written.
+  // Write data is loaded while its bank is next in line. The bank moves on
+  // when the sample is accepted, so the data holds through the macro write,
+  // a held write included, and a load that is never launched is not written.
   always_ff @(posedge clk_port) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (write_bank == 2'(bank)) begin
-        bank_data[bank] <= write_sample;
+        bank_data[bank] <= in_sample;
       end
     end
   end
 
+  // The read request only steers the addresses and the enables
   always_ff @(posedge clk_port) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (read_request && request_bank == 2'(bank)) begin
+      if (read_hit[bank]) begin
         bank_address[bank] <= request_index[9:2];
       end else begin
-        bank_address[bank] <= write_index[9:2];
+        bank_address[bank] <= launch_index[9:2];
       end
     end
   end
@@ -141,10 +145,8 @@ module backlog (
       bank_enable <= '0;
       bank_write  <= '0;
     end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        bank_enable[bank] <= (read_request && request_bank == 2'(bank)) || (launch && write_bank == 2'(bank));
-        bank_write[bank]  <= launch && write_bank == 2'(bank);
-      end
+      bank_enable <= read_hit | write_hit;
+      bank_write  <= write_hit;
     end
   end
 
@@ -236,8 +238,8 @@ module backlog (
   // ---------------------------------------------------------------------------
   // A read may only be requested while level is not zero, so level keeps the
   // port gate open one cycle ahead of every request and through the macro
-  // access after it. A held write needs no term of its own: it met a read of
-  // the same bank, so at least three older samples are still stored.
+  // access after it. A held write needs no term of its own, because level
+  // already counts it.
   always_ff @(posedge clk) begin
     if (reset) begin
       port_wake <= 1'b0;
