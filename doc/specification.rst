@@ -371,7 +371,10 @@ Slices and scheduling
 ---------------------
 
 A network has work when its backlog is not empty and its output buffer has
-room for 64 samples. A waiting network is ready when it has work and either
+room for 64 samples. Both terms are registers in their own units, so the room
+is seen one cycle late. At most 31 samples of a network are in flight when it
+falls (about 60 cycles of issues at decimation 2 or more), so at least 32
+places stay free. A waiting network is ready when it has work and either
 its backlog holds at least BATCH_THRESHOLD samples (default 256) or its
 waiting time has reached 512 cycles. The waiting time counts from the first
 sample written while the network is not served, or from its switch-out if its

@@ -1,5 +1,5 @@
 ==========================================================
-Runs P6 and P7: replicated controls and a second repair
+Runs P6 to P8: replicated controls and a second repair
 ==========================================================
 
 Cause and fix
@@ -45,12 +45,30 @@ Run   WNS (ps)    TNS (ns)   Failing   Instances       Utilization  SLVT
 P5    -272.8      -362.3     2,933     116,367         53.3%        9.3%
 P6    -84.1       -26.2      814       not recorded    53%          n/a
 P7    -63.4       -0.65      35        116,895         54%          13.8%
+P8    -89.5       -14.9      569       not recorded    54%          n/a
 ====  ==========  =========  ========  ==============  ===========  =====
 
 Instances count standard cells, 4,906 taps and 14 macros. The lane clocks
 passed in P7 (fclk_a +72.9 ps, fclk_b +76.7 ps), ctl_clk by 4.0 ns, and the
 worst hold at SS with ideal clocks was +22.2 ps. The bar for this stage,
 -50 ps at SS before routing, is missed by 13.4 ps.
+
+Run P8
+======
+
+The floorplan check on the P7 database failed 10 of its 45 items: with 646
+rows, ``place_macro`` snapped the north-band macros 36 nm above the core top,
+and the channel checks that depend on the band edge failed with them. The
+floorplan script now takes the nearest even row count for which a trial
+placement lands flush (644 rows). P8 is the whole flow, ``make place``, from a
+clean clone of commit 6902ad9, as CI runs it. It missed core_clk by 89.5 ps
+(569 endpoints), 26 ps worse than P7. The second repair ended at -87.8 ps on
+the Farrow Horner stage (``a1_value`` to ``a0_partial_high``) and the HB3
+partial products, the same class of path as in P7. The difference comes from
+the smaller core and the changed control RTL, and was not analysed further.
+On P8 the floorplan check passed 45 of 45 items and the placed-design check
+of CI passed. The backlog change of commit a5dfd3b came after P8 and has not been placed
+by the project's flow.
 
 Not run
 =======

@@ -24,6 +24,7 @@ P4    c725fa6     place   -257.3     -311.1    n/a        n/a     n/a       24,3
 P5    c725fa6     place   -272.8     -362.3    +22.7      n/a     n/a       n/a              engine RTL changing during the run
 P6    7744e2f     place   -84.1      -26.2     n/a        n/a     n/a       n/a              replicated controls, HB1_TAPS 15
 P7    7744e2f     place   -63.4      -0.65     +22.2      n/a     n/a       24,424 design    second repair after legalization
+P8    6902ad9     place   -89.5      -14.9     n/a        n/a     n/a       24,417 design    clean clone, 644 rows, flush macros
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 The function runs of the sign-off command are listed below. F1 to F3 ran
@@ -37,7 +38,11 @@ F2    7fb55a8     bench 16 of 16; coverage 99.32% lines and branches;
                   mutants 29 of 30 overall, 19 of 20 control
 F3    7744e2f     bench 16 of 16, HB1_TAPS 15
 F4    fca6f71     bench 16 of 16; mutants 29 of 30 overall, 19 of 20
-                  control (upper interval clamp now caught)
+                  control (upper interval clamp now caught); run on the
+                  work tree with uncommitted control-path edits
+F5    6902ad9     bench 16 of 16
+F6    6902ad9     bench 16 of 16; coverage 99.38% lines, 99.36% branches;
+                  mutants 28 of 30 overall, 20 of 20 control
 ====  ==========  =========================================================
 
 Records
@@ -47,6 +52,18 @@ Records
 Record                                 Runs
 =====================================  ===================================================
 placement_first_netlist.rst            P1 to P5, first full-size netlist, HB1_TAPS 23
-placement_replicated.rst               P6, replicated controls, registered scheduler,
-                                       HB1_TAPS 15
+placement_replicated.rst               P6 to P8, replicated controls, registered
+                                       scheduler, HB1_TAPS 15
 =====================================  ===================================================
+
+Surviving mutants
+=================
+
+Run F6 left two survivors, both above the bars. Survivor 8 (``agc.sv``,
+``in_valid`` inverted in ``in_valid || quadrature_pending``) changes no port:
+every use of the affected valid bits is ANDed with the pipelined quadrature
+flag, which is set in exactly the cycles where the mutated term is forced
+high. Survivor 6 (``context_sequencer.sv``, the network B term of the
+slice-end request) shows only when network B is served for a full 1,024-cycle
+slice while A is ready, which no test did in F6; a directed test for it is
+being added to the bench.

@@ -15,8 +15,11 @@ lanes on the west, streams on the east.
 
 ## Status
 
-Figures below come from commit 7744e2f (placement runs P6 and P7) and from
-the function runs named in the table; runs/runs.rst lists every run. The
+Placement figures come from run P7 (commit 7744e2f, the best so far) and run
+P8 (commit 6902ad9, the whole flow from a clean clone); function figures come
+from run F6 (commit 6902ad9). The later backlog change of commit a5dfd3b has
+passed the testbench but has not been placed by the project's flow.
+runs/runs.rst lists every run. The
 design is **not signed off**: no whole `signoff run` has been made, because the
 flow ends at placement (no clock tree, routing or GDS yet). signoff/pending
 lists every open item.
@@ -29,7 +32,7 @@ lists every open item.
 | Testbench | 10 runs, all pass in signoff's bench check; mutants and coverage pass |
 | Constraints | func and shift modes; early sign-off passed on the P5 database |
 | Flow | synthesis, scan flops, floorplan, power grid, placement; checks of the placed design |
-| Placed timing | core_clk misses the -50 ps bar by 13.4 ps (WNS -63.4 ps, 35 endpoints, run P7) |
+| Placed timing | core_clk misses the -50 ps bar: WNS -63.4 ps, 35 endpoints (run P7); -89.5 ps, 569 endpoints from a clean clone (run P8) |
 | Clock tree, routing, GDS, whole sign-off, own sign-off scripts | not started |
 | Size | 116,895 placed instances against the planned 50,000 (see below) |
 
@@ -47,7 +50,7 @@ measured result and the run that made it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk placed setup at SS, ideal clock | WNS >= -50 ps before routing | -63.4 ps, TNS -0.65 ns, 35 endpoints: **missed** | P7 |
+| core_clk placed setup at SS, ideal clock | WNS >= -50 ps before routing | -63.4 ps, TNS -0.65 ns, 35 endpoints (P7); -89.5 ps, TNS -14.9 ns (P8): **missed** | P7, P8 |
 | fclk_a, fclk_b placed setup at SS | met | +72.9 ps, +76.7 ps | P7 |
 | ctl_clk placed setup at SS | met | +4,008.9 ps | P7 |
 | Hold at SS, ideal clock | met | +22.2 ps | P7 |
@@ -55,16 +58,16 @@ measured result and the run that made it.
 | core_clk insertion and skew | <= 350 ps, <= 80 ps | not built | |
 | fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | not built | |
 | Lane setup and hold per edge | reported | not measured | |
-| Throughput, both lanes | >= 491 Msps | 491.52 Msps | F3 (bench workload) |
-| Pin-to-stream latency | <= 2,000 ns | 614.8 ns | F3 (bench workload) |
-| Context switch | <= 24 cycles | 24 cycles (SWITCH_TIME_MAX) | F3 (bench workload) |
+| Throughput, both lanes | >= 491 Msps | 491.52 Msps | F6 (bench workload) |
+| Pin-to-stream latency | <= 2,000 ns | 614.8 ns | F6 (bench workload) |
+| Context switch | <= 24 cycles | 24 cycles (SWITCH_TIME_MAX) | F6 (bench workload) |
 | Idle standard-cell power | <= 15% of full load | not measured | |
 | SLVT share of cells | <= 25% | 13.8% of standard cells | P7 |
 | Outline | 1.5:1 rectangle, 52% start | die 267.30 x 178.20 um, core 260.82 x 173.88 um from 52%; 54% after placement | P7 |
 | Static IR drop at SS | <= 2% per rail | not run | |
-| Coverage | >= 90% lines and branches | 99.32% and 99.32% | F2 |
-| Mutants | >= 85% of 30, >= 70% of 20 | 29 of 30, 19 of 20 | F4 |
-| Floorplan rules | plan | 45 of 45 checks pass | P5 |
+| Coverage | >= 90% lines and branches | 99.38% and 99.36% | F6 |
+| Mutants | >= 85% of 30, >= 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/runs.rst) | F6 |
+| Floorplan rules | plan | 45 of 45 on P8 (35 of 45 on P7: north macros 36 nm over the core top, fixed in the floorplan script) | P7, P8 |
 
 ## Documents
 
