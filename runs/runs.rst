@@ -65,5 +65,12 @@ every use of the affected valid bits is ANDed with the pipelined quadrature
 flag, which is set in exactly the cycles where the mutated term is forced
 high. Survivor 6 (``context_sequencer.sv``, the network B term of the
 slice-end request) shows only when network B is served for a full 1,024-cycle
-slice while A is ready, which no test did in F6; a directed test for it is
-being added to the bench.
+slice while A is ready, which no test did in F6. The backpressure run now
+serves B for a full slice while A is ready and checks that B issues at most
+1,002 samples in it; a hand-applied copy of the mutant issues 1,003 and fails
+(scratch simulation). The mutants run that would confirm the catch had not
+finished when this was recorded. Note that the limit of 1,002 is the RTL's own
+count: the specification's 1,024-cycle slice with the first sample at cycle
+24 gives 1,000 if the slice is counted from its marker, and the RTL counts
+1,025 cycles from marker to marker. Where a slice is counted from is not yet
+settled in the specification, so this check is listed as weak.

@@ -1305,6 +1305,110 @@ module dalkey_ddc_tb;
     expect_status(0, 0, "backpressure overflow of B, network A");
     write_register(net_reg(1, NET_STATUS), random_word());
     expect_status(1, 0, "backpressure, STATUS B cleared");
+
+    full_slice_of_b();
+  endtask
+
+  // B is released with a nearly full backlog while A runs at full rate. B's
+  // lane keeps sending, so its work outlasts a slice by about 300 cycles, and
+  // A must still be back within one slice and the switch of being ready.
+  localparam int SLICE_CYCLES        = 1024;
+  localparam int SLICE_GAP_MARGIN    = 100;
+  // The sequencer counts a slice from the cycle after its switch decision, so
+  // a full slice issues two samples more than 1,024 less the switch time. The
+  // bound accepts those two and no more.
+  localparam int SLICE_SAMPLE_LIMIT  = SLICE_CYCLES - SWITCH_TIME_LIMIT + 2;
+  localparam int FULL_SLICE_START    = 800;
+  localparam int FULL_SLICE_RELEASE  = 960;
+
+  task automatic wait_backlog(input int net, input int level, input string label);
+    logic [31:0] value;
+    do begin
+      read_network(net, NET_BACKLOG_LEVEL, value);
+      if (int'(value) < level && send_next[net] >= send_limit[net]) begin
+        fail($sformatf("%s: backlog %s stopped at %0d samples", label, net_name(net), value));
+      end
+    end while (int'(value) < level);
+  endtask
+
+  task automatic full_slice_of_b();
+    logic [31:0] level;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] count_check;
+    realtime     release_time;
+    realtime     gap_start;
+    realtime     gap;
+    int          seen;
+    string       label;
+
+    // B fills its output buffer and backlog from lane A's stream
+    step  = "full slice of B";
+    label = "full slice of B";
+    lane_reset_quiet(0);
+    lane_reset_quiet(1);
+    latency_limited = '{1'b1, 1'b0};
+    ready_mode[1]   = READY_LOW;
+    send_limit[1]   = input_count[1];
+    wait_backlog(1, FULL_SLICE_START, label);
+
+    // A is served before B comes back
+    send_limit[0] = input_count[0];
+    wait_backlog(1, FULL_SLICE_RELEASE, label);
+    if (received_count[0] == 0) begin
+      fail({label, ": network A not served before the release of B"});
+    end
+
+    // B's slice shows as the longest pause in A's stream
+    read_network(1, NET_SAMPLE_COUNT, count_before);
+    ready_mode[1] = READY_ALWAYS;
+    release_time  = $realtime;
+    seen          = received_count[0];
+    gap_start     = $realtime;
+    gap           = 0.0;
+    while (gap < 500.0 * core_period) begin
+      @(posedge core_clk);
+      if (received_count[0] != seen) begin
+        seen      = received_count[0];
+        gap_start = received_time[0][seen - 1];
+      end else begin
+        gap = $realtime - gap_start;
+      end
+      if ($realtime - release_time > 3000.0 * core_period) begin
+        fail({label, ": stream A never paused for a slice of B"});
+        break;
+      end
+    end
+    while (received_count[0] == seen) begin
+      @(posedge core_clk);
+    end
+    read_network(1, NET_SAMPLE_COUNT, count_after);
+    read_network(1, NET_BACKLOG_LEVEL, level);
+    read_network(1, NET_SAMPLE_COUNT, count_check);
+    gap = received_time[0][seen] - gap_start;
+    note($sformatf("%s: stream A paused %0d cycles, B issued %0d samples, backlog B %0d samples after", label,
+                   int'(gap / core_period), count_after - count_before, level));
+    if (gap > real'(SLICE_CYCLES + SLICE_GAP_MARGIN) * core_period) begin
+      fail($sformatf("%s: stream A paused %0.0f cycles while ready, limit %0d", label, gap / core_period,
+                     SLICE_CYCLES + SLICE_GAP_MARGIN));
+    end
+    if (count_check != count_after) begin
+      fail({label, ": SAMPLE_COUNT B moved while A was served"});
+    end
+    if (int'(count_after - count_before) > SLICE_SAMPLE_LIMIT) begin
+      fail($sformatf("%s: B issued %0d samples in one slice while A was ready, limit %0d", label,
+                     count_after - count_before, SLICE_SAMPLE_LIMIT));
+    end
+    if (level == 0) begin
+      fail({label, ": backlog B was empty when A came back, so the slice was not cut at its limit"});
+    end
+
+    // both drain bit-exact
+    drain_and_check(0, {label, ", network A"});
+    drain_and_check(1, {label, ", network B"});
+    expect_status(0, 0, label);
+    expect_status(1, 0, label);
+    latency_limited[1] = 1'b1;
   endtask
 
   // ===========================================================================
