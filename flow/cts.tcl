@@ -377,9 +377,13 @@ proc report_tree {file {srams 1}} {
 # =============================================================================
 
 # Each SRAM gets a clock buffer beside its pin, fed from the net of its
-# branch's tree whose arrival puts the SRAM about 40 ps ahead of the branch's
-# registers at FF, which keeps the hold time at the SRAM inputs.
-set sram_lead  40.0
+# branch's tree whose arrival puts the SRAM ahead of the branch's registers
+# at FF, which keeps the hold time at the SRAM inputs. The routed lead comes
+# out larger than this placement estimate: a lead of 40 ps here put SRAM
+# pins 82 to 97 ps ahead of the latest register at SS after routing (runs L1
+# and C6), over the core_clk skew bar of 80 ps. A lead of 22 ps here aims at
+# about 35 ps at FF once routed.
+set sram_lead  22.0
 set tap_delay  15.0
 set tap_reach  60.0
 
@@ -451,14 +455,20 @@ dict for {sram branch} $sram_branch {
 }
 estimate_parasitics -placement
 
-# A tap that ends well short of the lead moves up its tree by one buffer
+# A tap that ends short of the lead moves up its tree by one buffer, and the
+# trim below takes off what it then has too much. The taps load the tree, so
+# the branch means are taken again.
+set means_now {}
+dict for {branch figures} [branch_figures min] {
+    dict set means_now $branch [lindex $figures 2]
+}
 set moved 0
 dict for {sram tap} $sram_tap {
     set branch [dict get $sram_branch $sram]
     set arrival [get_property [get_pins [pin_name [[$block findInst $sram] findITerm clk]]] arrival_min_rise]
     set net [[$tap findITerm A] getNet]
     set driver [[$net getFirstOutput] getInst]
-    if {[dict get $fast_means $branch] - $arrival < $sram_lead - 10.0 && [string match BUF* [[$driver getMaster] getName]]} {
+    if {[dict get $means_now $branch] - $arrival < $sram_lead - 3.0 && [string match BUF* [[$driver getMaster] getName]]} {
         [$tap findITerm A] disconnect
         [$tap findITerm A] connect [[$driver findITerm A] getNet]
         incr moved
@@ -467,6 +477,52 @@ dict for {sram tap} $sram_tap {
 if {$moved > 0} {
     estimate_parasitics -placement
 }
+
+# The tree nets stand one buffer level apart, about 10 to 20 ps at FF, so a
+# tap's lead lands anywhere from 9 to 36 ps for a target of 25 ps (placed
+# estimate, before this trim). A tap whose lead still passes the target by
+# more than half a step gets small delay buffers ahead of it. The step is
+# measured again after each round. The SRAM pins set the early end of the
+# core_clk skew, so every lead held near the target keeps that skew small.
+set tap_delay_cell BUFx2_ASAP7_75t_SL
+set tap_steps  {}
+set tap_delays 0
+for {set round 0} {$round < 6} {incr round} {
+    # The taps load the tree, so the branch means are taken again each round
+    set means_now {}
+    dict for {branch figures} [branch_figures min] {
+        dict set means_now $branch [lindex $figures 2]
+    }
+    set added {}
+    dict for {sram tap} $sram_tap {
+        set branch  [dict get $sram_branch $sram]
+        set arrival [get_property [get_pins [pin_name [[$block findInst $sram] findITerm clk]]] arrival_min_rise]
+        set excess  [expr {[dict get $means_now $branch] - $arrival - $sram_lead}]
+        set step    [expr {[dict exists $tap_steps $sram] ? [dict get $tap_steps $sram] : 10.0}]
+        set count   [expr {int(floor(($excess + $step / 2.0) / $step))}]
+        puts [format "SRAM tap round %d: %s lead %.1f ps at FF, %d delay buffers" $round $sram \
+            [expr {$excess + $sram_lead}] [expr {max(0, $count)}]]
+        if {$count <= 0} continue
+        set box [$tap getBBox]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins [pin_name [$tap findITerm A]]] \
+                -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                -buffer_name [$tap getName]_delay -net_name [$tap getName]_delayed
+        }
+        dict set added $sram [list $count $arrival]
+        incr tap_delays $count
+    }
+    if {[dict size $added] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    dict for {sram entry} $added {
+        lassign $entry count before
+        set after [get_property [get_pins [pin_name [[$block findInst $sram] findITerm clk]]] arrival_min_rise]
+        dict set tap_steps $sram [expr {max(4.0, ($after - $before) / $count)}]
+    }
+}
+puts "SRAM tap delay buffers: $tap_delays"
 
 # =============================================================================
 # Branch balance

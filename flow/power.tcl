@@ -420,6 +420,10 @@ dict for {name pins} $below {
         || [slower_master [$inst getMaster]] eq "NULL"} continue
     if {[llength [lsearch -all -inline -not [lmap pin $pins {dict exists $sram_pins $pin}] 1]] == 0} continue
     if {[cell_slew $inst] > $slew_ceiling} continue
+    # A buffer that drives register clock pins keeps its SLVT: the clock slew
+    # bar of 60 ps holds at those pins at TT, which this session cannot time,
+    # and an LVT leaf buffer of run W0 gave 83.7 ps there
+    if {[dict exists $clock_loads $name]} continue
     lappend order [list $name [tcl::mathfunc::max {*}[lmap pin $pins {dict get $late $pin}]]]
 }
 

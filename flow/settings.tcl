@@ -92,22 +92,6 @@ set pin_layer_hor M4
 set pin_layer_ver M5
 
 # -----------------------------------------------------------------------------
-# Power grid
-# -----------------------------------------------------------------------------
-
-set rail_width    0.018
-set rail_pitch    0.540
-set m9_width      1.000
-set m9_pitch      7.200
-
-# M8 straps run midway between two rails and stay narrow, because a rail under
-# an M8 strap gets no via stack up to M9
-set m8_width      0.080
-set m8_pitch      14.580
-set m8_offset     [expr {27.5 * $row_height - $m8_width / 2}]
-set cut_pitch     {0.114 0.114}
-
-# -----------------------------------------------------------------------------
 # Placement and routing layers
 # -----------------------------------------------------------------------------
 
