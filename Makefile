@@ -10,7 +10,11 @@ DESIGN   := dalkey_ddc
 BUILD    := build/$(DESIGN)
 HB1_TAPS ?= 15
 THREADS  ?= 8
-DROUTE_END_ITER ?= 64
+# The router's last iteration, in the detailed route and in the ECO round.
+# TritonRoute stops earlier once no violation is left. Run X1 went from
+# 46,317 to 3,879 violations in its second iteration; 30 bounds the time of a
+# route that stops converging, whose database is then kept for the ECO round.
+DROUTE_END_ITER ?= 30
 
 # Sources in the order of design.json, packages first without it
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -88,7 +92,7 @@ $(BUILD)/droute/inputs.sha: $(GROUTE_DB) FORCE
 	$(call stamp,$(GROUTE_DB) flow/droute.tcl $(SETTINGS),THREADS=$(THREADS) DROUTE_END_ITER=$(DROUTE_END_ITER))
 
 $(BUILD)/eco/inputs.sha: $(DROUTE_DB) FORCE
-	$(call stamp,$(DROUTE_DB) flow/eco.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc,THREADS=$(THREADS))
+	$(call stamp,$(DROUTE_DB) flow/eco.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc,THREADS=$(THREADS) DROUTE_END_ITER=$(DROUTE_END_ITER))
 
 $(BUILD)/final/inputs.sha: $(ECO_DB) FORCE
 	$(call stamp,$(ECO_DB) $(BUILD)/eco/$(DESIGN).spef flow/final.tcl flow/power.tcl flow/gds.py $(SETTINGS),THREADS=$(THREADS))

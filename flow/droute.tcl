@@ -33,7 +33,7 @@ read_sdc constraints/func.sdc
 
 # A first pass may stop the router early, to give the later stages and
 # sign-off a routed database while the violations are still being worked on
-set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 30}]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \

@@ -192,7 +192,10 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 # Detailed route
 # =============================================================================
 
+# The same last iteration as the detailed route stage
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 30}]
 detailed_route \
+    -droute_end_iter $end_iteration \
     -output_drc $out_dir/drc.rpt \
     -output_maze $out_dir/maze.log \
     -verbose 1
