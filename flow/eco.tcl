@@ -41,8 +41,9 @@ foreach corner {ss ff} {
 # Timing summary
 # =============================================================================
 
+# Paths sorted by slack over every group, so that the first is the worst
 proc worst_slack_at {delay corner} {
-    set paths [find_timing_paths -path_delay $delay -corner $corner]
+    set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
     expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}
 }
 
