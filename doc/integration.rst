@@ -52,8 +52,9 @@ Synthesis maps the logic to LVT, RVT and SLVT cells, with LVT flops and SLVT
 clock buffers. After the last timing repair, each cell that keeps 20 ps of
 setup slack at SS and 5 ps of hold slack at FF is moved one flavour slower
 (SLVT to LVT, LVT to RVT) in the same footprint, because leakage at SS is
-several times that at TT. Synchronizer flops, the root gates and the lane
-capture trees keep their cells.
+several times that at TT. Synchronizer flops, the root gates, the lane
+capture trees, the buffers that clock SRAMs alone and the buffers that drive
+register clock pins keep their cells.
 
 Scan
 ====

@@ -516,7 +516,9 @@ MX, with R180 for a facing partner, and south-band macros R0, with MY for a
 facing partner, so that every macro's control pins face the middle band.
 Macros sit flush with the core edge. Signals route on M2 to M7, and M8 and M9
 carry the power mesh. The M2 rails join the M9 straps by via stacks of two
-cut columns, so that a stack leaves the M3 tracks under its strap open.
+cut columns, so that a stack leaves the M3 tracks under its strap open, and
+the macros' M4 supply stripes join them by stacks of four columns. Each M8
+strap is centred half a row from the rails on either side of it.
 
 Clocking
 ========

@@ -208,3 +208,73 @@ Its line "before the round: setup 698.80011 ps at SS" took the first path
 group's worst path, not the worst of all; the script now sorts the paths by
 slack first. The slacks of the repair steps come from the timer, which found
 no parasitics for the new nets (EST-0027) and used none for them.
+
+Build L2
+========
+
+L2 is the second pass, on the grid and taps of 7eb3a8f and the router bound
+of 1510b91. It ran ``make groute THREADS=8`` and then ``make droute
+THREADS=8`` in the build folder of L1. The changed settings file made every
+stage from synthesis on run again; synthesis gave L1's netlist again, byte for
+byte, and placement repeated P12 (core_clk 0.0 ps, 25,463 um2).
+
+Clock trees
+-----------
+
+.. code-block:: text
+
+   step         cells added
+   func setup         95
+   func hold        3716
+   shift hold         23
+   tree delay         28
+   SRAM tap delay buffers: 22
+
+   core_clk registers: 284.5 to 344.4 ps at SS, 166.9 to 219.6 ps at FF (estimate)
+   SRAM leads: 17.6 to 38.3 ps at SS, 11.2 to 21.2 ps at FF
+   core_clk setup -1.2 ps at SS (5 endpoints), hold +8.8 ps at FF
+
+Global route
+------------
+
+.. code-block:: text
+
+   0 overflow; M2 43.2%, M3 34.1%, M4 27.0%, M5 10.7%, M6 11.9%, M7 3.9% used
+   total wirelength 965,988 um
+   core_clk -39.4 ps on 348 endpoints before repair, -1.3 ps on 9 after
+   hold +4.2 ps at FF; design area 26,027 um2, 55% utilization
+
+Detailed route
+--------------
+
+The router converged: no violation was left after its tenth iteration (0 to 9),
+1 h 13 min at 8 threads, with a peak of 41.1 GB. Its counts after each
+iteration follow, with the elapsed time of each iteration's last progress
+line in the log.
+
+=========  ===========  ==========
+Iteration  Violations   Time
+=========  ===========  ==========
+0          33,328       20 min 50 s
+1          3,893        22 min 42 s
+2          2,790        13 min 51 s
+3          89           6 min 21 s
+4          10           1 min 45 s
+5          8            1 min 16 s
+6          8            1 min 11 s
+7          1            3 min 47 s
+8          1            under 1 s
+9          0            1 min 1 s
+=========  ===========  ==========
+
+check_antennas found no violation. The detailed route wire is 757,342 um:
+M2 154,577, M3 245,876, M4 186,334, M5 78,816, M6 68,980 and M7 22,755 um.
+Routed timing with the extracted SPEF, before the ECO round:
+
+.. code-block:: text
+
+   clock       setup WNS    setup TNS  failing   hold WNS     hold TNS  failing
+   core_clk         -9.1        -18.2        3       -5.6        -25.0        9
+   fclk_a          104.9          0.0        0       10.9          0.0        0
+   fclk_b           94.4          0.0        0       10.3          0.0        0
+   ctl_clk        4121.4          0.0        0       10.0          0.0        0
