@@ -358,6 +358,75 @@ proc figures {} {
     return [dict merge $counts [clock_slacks] [tree_figures]]
 }
 
+# =============================================================================
+# Setup repair in the same footprint
+# =============================================================================
+
+# The ECO round can leave an endpoint short by a fraction of a picosecond
+# (L2: -0.0 ps on one core_clk endpoint). The logic cells on the worst path to
+# each endpoint under 1 ps of setup slack at SS move one flavour faster (RVT
+# to LVT, LVT to SLVT), which keeps every wire. Flops and clock cells stay. A
+# round that adds an endpoint under the hold margin at FF goes back whole.
+set speed_margin 1.0
+
+proc faster_master {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} {
+        set candidate $stem[dict get {R L L SL} $flavour]
+        if {[llength [get_lib_cells -quiet */$candidate]] > 0} {
+            return [[ord::get_db] findMaster $candidate]
+        }
+    }
+    return NULL
+}
+
+set speed_insts {}
+foreach inst [$power_block getInsts] {
+    dict set speed_insts [timer_name $inst] $inst
+}
+set speed_swapped 0
+for {set round 0} {$round < 4} {incr round} {
+    # The timer frees its paths at the next search or swap, so the hold count
+    # comes first and every path is read before any swap
+    set hold_under [dict size [endpoint_slacks min ff $swap_hold_margin]]
+    set paths [find_timing_paths -path_delay max -corner ss -slack_max $speed_margin \
+                   -group_path_count 1000 -endpoint_path_count 1]
+    set path_count [llength $paths]
+    if {$path_count == 0} {
+        break
+    }
+    set names {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            if {[regexp {^(.*)/[^/]+$} [get_full_name [get_property $point pin]] -> name]} {
+                dict set names $name 1
+            }
+        }
+    }
+    set moved {}
+    foreach name [dict keys $names] {
+        if {![dict exists $speed_insts $name] || [dict exists $clock_parent $name]} continue
+        set inst [dict get $speed_insts $name]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
+        set target [faster_master [$inst getMaster]]
+        if {$target eq "NULL"} continue
+        dict set moved $name [$inst getMaster]
+        $inst swapMaster $target
+    }
+    if {[dict size $moved] == 0} {
+        break
+    }
+    if {[dict size [endpoint_slacks min ff $swap_hold_margin]] > $hold_under} {
+        dict for {name master} $moved {
+            [dict get $speed_insts $name] swapMaster $master
+        }
+        puts "power: setup repair round $round undone, it added hold misses at FF"
+        break
+    }
+    incr speed_swapped [dict size $moved]
+    puts [format "power: setup repair round %d, %d paths under %.1f ps, %d cells one flavour faster" \
+        $round $path_count $speed_margin [dict size $moved]]
+}
+
 set power_before [figures]
 set setup_before [endpoint_slacks max ss $swap_setup_margin]
 set hold_before  [endpoint_slacks min ff $swap_hold_margin]
@@ -522,6 +591,44 @@ foreach step $slack_steps {
 }
 
 # =============================================================================
+# Slew repair in the same footprint
+# =============================================================================
+
+# The final extraction left 12 pins at SS over the 320 ps max transition in L2,
+# on long context bus nets driven by x1 LVT flops. The driver of each net whose
+# loads see more than 300 ps moves one flavour faster, flop or not, which keeps
+# every wire. A round that adds an endpoint under the hold margin at FF goes
+# back whole.
+set slew_limit   300.0
+set slew_swapped 0
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    dict for {name inst} $speed_insts {
+        if {[dict exists $clock_parent $name] || [$inst isDoNotTouch]
+            || [faster_master [$inst getMaster]] eq "NULL"} continue
+        if {[cell_slew $inst] > $slew_limit} {
+            dict set drivers $name [$inst getMaster]
+        }
+    }
+    if {[dict size $drivers] == 0} {
+        break
+    }
+    set hold_under [dict size [endpoint_slacks min ff $swap_hold_margin]]
+    dict for {name master} $drivers {
+        [dict get $speed_insts $name] swapMaster [faster_master $master]
+    }
+    if {[dict size [endpoint_slacks min ff $swap_hold_margin]] > $hold_under} {
+        dict for {name master} $drivers {
+            [dict get $speed_insts $name] swapMaster $master
+        }
+        puts "power: slew repair round $round undone, it added hold misses at FF"
+        break
+    }
+    incr slew_swapped [dict size $drivers]
+    puts [format "power: slew repair round %d, %d drivers one flavour faster" $round [dict size $drivers]]
+}
+
+# =============================================================================
 # Report
 # =============================================================================
 
@@ -562,6 +669,8 @@ puts $report [format "setup at SS: %d endpoints under %.0f ps and worse than bef
 lassign [degraded min ff $swap_hold_margin $hold_before] count loss
 puts $report [format "hold at FF: %d endpoints under %.0f ps and worse than before, by %.1f ps at most" \
     $count $swap_hold_margin $loss]
+puts $report "setup repair before the swap: $speed_swapped cells moved one flavour faster"
+puts $report "slew repair after the swap: $slew_swapped drivers moved one flavour faster"
 puts $report "run time: [expr {[clock seconds] - $power_start}] s"
 close $report
 puts [exec cat $power_report]
