@@ -278,3 +278,72 @@ Routed timing with the extracted SPEF, before the ECO round:
    fclk_a          104.9          0.0        0       10.9          0.0        0
    fclk_b           94.4          0.0        0       10.3          0.0        0
    ctl_clk        4121.4          0.0        0       10.0          0.0        0
+
+ECO round
+---------
+
+``make gds THREADS=8`` then ran the ECO stage on the routed database:
+
+.. code-block:: text
+
+   before the round: setup -9.14202 ps at SS, hold -5.604683 ps at FF
+   RSZ-0042 Inserted 20 tie TIEHIx1_ASAP7_75t_L instances.
+   RSZ-0042 Inserted 83 tie TIELOx1_ASAP7_75t_L instances.
+   RSZ-0038 Inserted 123 buffers in 79 nets.      (79 slew violations)
+   RSZ-0051 Resized 5 instances: 1 up, 0 up match, 0 down, 4 VT
+   RSZ-0032 Inserted 21 hold buffers.
+   nets touched by the round: 363, wires removed: 114
+
+Its detailed route started from 2,785 violations and left none after four
+iterations (2,785, 328, 276, 0), in about 40 minutes. After extraction:
+
+.. code-block:: text
+
+   routed, after the round
+   clock       setup WNS    setup TNS  failing   hold WNS     hold TNS  failing
+   core_clk         -0.0         -0.0        1        5.0          0.0        0
+   fclk_a          104.9          0.0        0       10.9          0.0        0
+   fclk_b           94.4          0.0        0       10.3          0.0        0
+   ctl_clk        4120.3          0.0        0       10.0          0.0        0
+
+Final stage, first run
+----------------------
+
+The final stage of 1510b91 (Vt swap, 668,342 fillers, views, extraction, GDS)
+gave core_clk +2.6 ps of setup at SS and +7.5 ps of hold at FF, with no
+failing endpoint in any clock. The swap moved 17,561 cells at its first step
+and took the leakage at SS from 1.374 to 0.776 mW, with 5.4% SLVT cells. The
+final extraction found 12 pins over the 320 ps max transition at SS, worst
+347.5 ps at _169744_/B, on nets of the context bus driven by
+u_sequencer.restore_data flops (SDFHx1, LVT). The flops kept their LVT. The
+ECO round's repair_design had worked on the slew violations that it found
+with the detailed route's parasitics; why these nets end over the limit (the
+swap of their loads, or the new extraction) was not traced. A sign-off run started on this database was stopped before any
+result, so that the final stage could run again with the slew repair below.
+
+Final stage, second run
+-----------------------
+
+Commit eca9a7b adds two repairs to the final stage that keep every wire: a
+setup repair before the swap and a slew repair after it (flow/power.tcl). The
+first run stopped twice in the timer (signal 11 in PathExpanded), because the
+new code read paths after a later search had freed them; the script now reads
+each path before the next search or swap. The run then gave:
+
+.. code-block:: text
+
+   power: setup repair round 0, 1 paths under 1.0 ps, 9 cells one flavour faster
+   power: slew repair round 0, 39 drivers one flavour faster
+   filler cells: 668342, taps: 5004, unfilled row area: 0.000 um2
+
+   clock       setup WNS    setup TNS  failing   hold WNS     hold TNS  failing
+   core_clk          2.6          0.0        0        7.5          0.0        0
+   fclk_a           81.3          0.0        0       11.8          0.0        0
+   fclk_b           71.4          0.0        0       11.0          0.0        0
+   ctl_clk        4018.3          0.0        0       13.5          0.0        0
+
+   leakage at SS (mW) 1.3741 -> 0.7790; SLVT share 8.4% -> 5.4%
+
+report_check_types lists no max transition, capacitance or fanout violator.
+The query of R10 (design review) on this database counts 652 buffers in front
+of the 1,160 SRAM inputs, at most 2 on one pin (L1: 524).
