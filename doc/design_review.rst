@@ -13,7 +13,7 @@ plan. Each finding below gives a failing case, its severity, the fix taken
 into the specification, and the test or run that covers it. The result column
 names the run that gave it (runs are listed in the run table). The buffer
 count of R10 was taken by a short OpenROAD query of the final database of
-run L1, which walks back from each SRAM input through buffers to its
+run L2, which walks back from each SRAM input through buffers to its
 driver. That query is not one of the project's scripts.
 
 The following table lists the findings on the plan.
@@ -36,8 +36,8 @@ R4     A reset of one domain alone corrupted  high      Each crossing reset as a
 R5     First restore loaded never-saved       high      Context-valid bit per network, reset values  bench runs switching and        bench pass, run F7;
        macro contents                                   restored while clear                         resets; gate-level runs from    gate level pass on
                                                                                                      random start states             the synthesized and
-                                                                                                                                     placed netlists, run
-                                                                                                                                     T1
+                                                                                                                                     final netlists, run
+                                                                                                                                     W1
 R6     A frequency write to a switched-out    medium    Changed mark, register value substituted     bench run registers (writes     pass, run F7
        network was undone by the next                   at restore, change sample latched            while active and switched out)
        restore
@@ -45,12 +45,12 @@ R7     An odd sample stayed in the packer     medium    Stream reader takes a pe
        when the other lane stopped                      when no complete word is buffered            slice, then one lane stopped)
 R8     Backlog writes lost while the read     medium    Each backlog port path has its own gate,     bench runs workload (no loss)   pass, run F7
        side gate was closed                             opened by a pending write or active read     and idle
-R9     IR limit taken at 0.7 V instead of     medium    Drop judged at SS, 0.63 V: 12.6 mV           sign-off drop at SS             pass, run W0: 3.63 mV
-       the 0.63 V of the target corner                                                                                               (0.58%) on VDD, 3.79 mV
-                                                                                                                                     (0.60%) on VSS
-R10    SRAM inputs miss hold at FF by 14 to   medium    SRAM clock pins tapped about 40 ps early,    sign-off hold at FF, with the   pass, run W0: hold met
-       25 ps                                            room for one hold cell per input             hold cell count                 at FF in both modes;
-                                                                                                                                     524 buffers in front
+R9     IR limit taken at 0.7 V instead of     medium    Drop judged at SS, 0.63 V: 12.6 mV           sign-off drop at SS             pass, run W1: 4.31 mV
+       the 0.63 V of the target corner                                                                                               (0.68%) on VDD, 4.44 mV
+                                                                                                                                     (0.70%) on VSS
+R10    SRAM inputs miss hold at FF by 14 to   medium    SRAM clock pins tapped early (trimmed to     sign-off hold at FF, with the   pass, run W1: hold met
+       25 ps                                            22 ps at FF in the placed estimate), room    hold cell count                 at FF in both modes;
+                                                        for one hold cell per input                                                  652 buffers in front
                                                                                                                                      of 1,160 SRAM inputs,
                                                                                                                                      at most 2 on one pin
 R11    North-band macros in R0 put their      medium    North band MX (R180 partner), south band R0  floorplan check in CI           pass, run P5

@@ -113,6 +113,49 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# A clock buffer that legalization left far from the pins it drives gives
+# them a slow edge: in L2 one read_a leaf buffer stood about 75 um from its
+# ten registers, whose clock slew was 78.6 ps at TT against the 60 ps bar
+# (run W1). Each clock buffer more than 50 um from the centre of its loads
+# moves to that centre, where the legalization below places it, and its nets
+# are routed again. Only leaf buffers count, those whose loads are all
+# register clock pins: the trunk, branch roots and lane roots stand where the
+# clock tree stage put them on purpose.
+set clock_reach 50.0
+set clock_moved 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {![string match clknet* [$net getName]]} continue
+    set xs {}
+    set ys {}
+    set to_other 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set to_other 1
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {[llength $xs] == 0 || $to_other} continue
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$inst getBBox]
+    set distance [expr {(abs($cx - [$box xMin]) + abs($cy - [$box yMin])) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $clock_reach} {
+        $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+        incr clock_moved
+        puts [format "clock buffer %s moved %.1f um to the centre of its %d loads" \
+            [$inst getName] $distance [llength $xs]]
+    }
+}
+puts "clock buffers moved: $clock_moved"
+
 # Synthesis leaves one tie cell for each level, whose nets reach 105 pins
 # across the die with edges of 2.8 ns. Each pin gets a tie cell of its own.
 foreach {cell port} [concat $tie_high $tie_low] {
@@ -131,13 +174,13 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports {core_rst_n ctl_rst_n lane_a_rst_n lane_b_rst_n}]
 read_sdc constraints/func.sdc
 
-# Cells that kept their master are locked while the new and resized ones are
-# legalized, so that no other routed cell moves
+# Cells that kept their master and place are locked while the new, resized
+# and moved ones are legalized, so that no other routed cell moves
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
-        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+        && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

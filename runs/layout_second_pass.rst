@@ -326,7 +326,7 @@ Final stage, second run
 
 Commit eca9a7b adds two repairs to the final stage that keep every wire: a
 setup repair before the swap and a slew repair after it (flow/power.tcl). The
-first run stopped twice in the timer (signal 11 in PathExpanded), because the
+first two attempts stopped in the timer (signal 11 in PathExpanded), because the
 new code read paths after a later search had freed them; the script now reads
 each path before the next search or swap. The run then gave:
 
@@ -347,3 +347,65 @@ each path before the next search or swap. The run then gave:
 report_check_types lists no max transition, capacitance or fanout violator.
 The query of R10 (design review) on this database counts 652 buffers in front
 of the 1,160 SRAM inputs, at most 2 on one pin (L1: 524).
+
+Sign-off run W1
+===============
+
+W1 ran ``signoff run signoff/dalkey_ddc.toml -j 10 --record`` on the final
+database and GDS of L2, configuration and pending list of eca9a7b, while
+``make -k own-checks THREADS=8`` ran beside it; ``make signoff`` runs the same
+two commands one after the other. runs/excerpts/w1_signoff_summary.txt holds
+its output, and runs/signoff.csv the figures that ``--record`` wrote.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dalkey_ddc (not signed off): 21 passed; failed: routing, drc,
+   lvs, slack, electrical, record; open: rtl, clocks; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+Each of the six failures is the item ``pending/*``: "nothing fails under the
+pending row ...: remove the row". The rows were W0's, and every rule item,
+short, slack, slew and DRC rule of those checks passed in W1. The rows are
+removed since. Figures of W1:
+
+=================================  ==========================================
+Check                              W1
+=================================  ==========================================
+slack, setup func SS               +2.63 ps (HB3 pre-sum, as in W0)
+slack, hold FF, both modes         +7.53 ps
+electrical                         13 of 14 items, pending row only
+clocks                             26 of 28: slew at TT 78.6 ps against 60
+                                   on 10 of 18,176 pins, both modes (open)
+drc                                judged rules clean on 107 of 532 windows;
+                                   59,073 markers in 19 rules that stock
+                                   blocks break too
+lvs                                no short or open traced in the GDS
+routing                            6 of 7 items, pending row only
+ir                                 0.68% on VDD (4.31 mV), 0.70% on VSS
+                                   (4.44 mV) at SS
+power                              104.1 mW, workload, func, SS
+rtl                                as W0 (tool item, open)
+goals                              491.52 Msps, 614.8 ns
+coverage, mutants                  99.40% lines, 99.36% branches; 29 of 30,
+                                   20 of 20 control
+=================================  ==========================================
+
+The leaf buffer of W1's clock slew failure, clkbuf_4_14__f_u_backlog_a.clk_read,
+stood at (28.7, 136.1) um, 75.9 um from its ten registers near (70, 170) um.
+It was an SLVT BUFx12 in W1, so the slew is the wire's. flow/eco.tcl now
+moves each clock leaf buffer that stands more than 50 um from the centre of
+its registers to that centre before the legalization of the round; on L2's
+routed database that is this buffer alone. A first form of the rule, which
+took every clock buffer more than 25 um from its loads, would also have moved
+the trunk and branch roots that the clock tree stage places on purpose; it
+was stopped before any change was kept.
+
+Own scripts on the final database of L2
+=======================================
+
+Runs C12 to C20 of the run table. Every script passes but the idle ratio,
+whose first run (C17) stopped in read_vcd: the window module's real-valued
+bounds reached the trace, and OpenROAD's VCD reader does not take real
+values. Keeping the whole window module out of the trace (C18) kept the
+design out as well, so scripts/idle_power.sh now leaves out the lines of the
+real declarations alone (C20).

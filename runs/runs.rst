@@ -33,6 +33,12 @@ L1    968a565     cts     -1.2       -0.003    +9.8       n/a     n/a       n/a 
 L1    968a565     groute  -2.6       -0.019    +9.3       0       n/a       26,038 design    after repair at global route
 L1    6b81dbb     droute  -15.2      -0.040    -8.7       0       67,838    26,038 design    router stopped after iteration 0
 L1    e77b1c0     final   -7.1       -0.026    +4.2       0       67,838    26,038 design    Vt swap and filler, no ECO round
+G1    16ec04f     groute  -1.4       -0.007    +10.0      0       n/a       26,007 design    two-column rail stacks, taps at 25 ps
+L2    7eb3a8f     cts     -1.2       -0.003    +8.8       n/a     n/a       n/a              SRAM taps trimmed to 22 ps at FF
+L2    7eb3a8f     groute  -1.3       -0.003    +4.2       0       n/a       26,027 design    after repair at global route
+L2    1510b91     droute  -9.1       -0.018    -5.6       0       0         26,027 design    router converged after 10 iterations
+L2    d49b470     eco     -0.0       -0.000    +5.0       0       0         26,042 design    ties, slew, setup and hold repair
+L2    eca9a7b     final   +2.6       0.0       +7.5       0       0         26,042 design    setup and slew repair around Vt swap
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -88,6 +94,14 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+W1    eca9a7b     ``signoff run signoff/dalkey_ddc.toml -j 10 --record`` on
+                  the final database and GDS of L2: SIGNOFF FAIL; 21 checks
+                  pass, among them drc, lvs, routing, slack, electrical,
+                  ir (0.68% VDD, 0.70% VSS) and power (104.1 mW); rtl
+                  (tool item) and clocks (slew 78.6 ps at TT on 10 pins)
+                  are open; routing, drc, lvs, slack, electrical and record
+                  fail only on pending rows under which nothing failed any
+                  more (runs/layout_second_pass.rst)
 W0    e77b1c0     every check on the final database and GDS of L1, from a
                   copy of the configuration of c8188e3 pointed at the
                   scratch build: SIGNOFF FAIL, 21 checks pass, 5 are
@@ -141,6 +155,31 @@ C11   e77b1c0     ``idle_power.sh`` with the final SPEF: idle 3.609 mW
                   annotated from both runs
 ====  ==========  =========================================================
 
+C12   eca9a7b     ``scan_shift.sh`` on the final database of L2: 11 of 11
+C13   eca9a7b     ``four_state_reset.sh``: pass
+C14   eca9a7b     ``check_clock_tree.tcl``, every corner and mode: core_clk
+                  insertion 312.8 ps, skew 61.9 ps at SS (54.1 TT, 50.0
+                  FF), SRAM clock pins 250.9 to 274.9 ps at SS; fclk_a
+                  109.4 ps, spread 9.8 ps; fclk_b 102.4 ps, spread 7.9 ps
+                  (pass)
+C15   eca9a7b     ``check_lane_timing.tcl``: every lane, edge, setup and
+                  hold met, least margin +71.4 ps (lane_b rise setup, SS)
+C16   eca9a7b     ``check_vt_mix.tcl``: SLVT 6,551 of 121,830 standard cells
+                  (5.4%), LVT 4.0%, RVT 90.6% (pass)
+C17   eca9a7b     ``idle_power.sh``: failed with no power figure, since
+                  OpenROAD's read_vcd stopped on the real-valued window
+                  bounds that the trace now held ("stoll"); see C18 and C20
+C18   eca9a7b+    ``idle_power.sh`` with tracing off in the whole window
+                  module: the trace held none of the design's signals (VCD
+                  of 4 KB against 26 MB in C17); stopped before its power
+                  sessions ended
+C19   eca9a7b     ``check_floorplan.tcl`` with the chains: 53 of 53,
+                  utilization 54.67%
+C20   eca9a7b+    ``idle_power.sh`` with tracing off on the window
+                  module's real declarations alone: started, not
+                  ended when this record was written
+
+Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
 Runs C6 to C11 read the final database of L1 in the scratch build
 (``build/trial0/final``) with the commands of the make targets of the same
 names, given that database, its SPEF and the chain list of the scan stage.
@@ -166,6 +205,8 @@ placement_replicated.rst               P6 to P8, replicated controls, registered
 placement_chunked.rst                  P9 to P11, multipliers in short chunks
 layout_first_pass.rst                  P12, L1 and W0, first pass from placement to
                                        GDS and the first whole sign-off run
+layout_second_pass.rst                 X1, D1, D2, CT1, R1 to R4, G1, E0, L2 and W1:
+                                       grid, SRAM taps, rtl check, second pass
 =====================================  ===================================================
 
 Surviving mutants

@@ -50,15 +50,21 @@ timeout "$time_limit" yosys -q -l "$out_dir/cells.log" -c scripts/cell_models.tc
 # Verilator 5.046 stops with an internal error in V3Localize when it traces
 # any signal of the testbench module, and its gate optimization takes part in
 # that fault. Tracing is therefore limited to the lines that instantiate the
-# design, and the gate optimization is off.
+# design, and the gate optimization is off. The window module's real-valued
+# bounds stay out too, by their lines alone: OpenROAD's read_vcd stops on a
+# real value change ("stoll", run C17), and the whole file off traced nothing
+# of the design (run C18).
 bench=tb/dalkey_ddc_tb.sv
 dut_lines=$(awk '/^ *dalkey_ddc +dut *\(/ {first = NR} first && /^ *\);/ {print first "-" NR; exit}' "$bench")
 [[ -n "$dut_lines" ]] || fail "no instance dut of dalkey_ddc found in $bench"
+real_lines=$(awk '/^ *real +/ {if (!first) first = NR; last = NR} END {if (first) print first "-" last}' tb/power_window_tb.sv)
+[[ -n "$real_lines" ]] || fail "no real declarations found in tb/power_window_tb.sv"
 {
     echo '`verilator_config'
     echo "tracing_off -file \"tb/dalkey_ddc_tb_pkg.sv\""
     echo "tracing_off -file \"$bench\" -lines 1-$((${dut_lines%-*} - 1))"
     echo "tracing_off -file \"$bench\" -lines $((${dut_lines#*-} + 1))-1000000"
+    echo "tracing_off -file \"tb/power_window_tb.sv\" -lines $real_lines"
 } > "$out_dir/trace.vlt"
 
 sources=("$out_dir/trace.vlt" tb/dalkey_ddc_tb_pkg.sv "$bench" tb/power_window_tb.sv
