@@ -176,8 +176,10 @@ C18   eca9a7b+    ``idle_power.sh`` with tracing off in the whole window
 C19   eca9a7b     ``check_floorplan.tcl`` with the chains: 53 of 53,
                   utilization 54.67%
 C20   eca9a7b+    ``idle_power.sh`` with tracing off on the window
-                  module's real declarations alone: started, not
-                  ended when this record was written
+                  module's real declarations alone: idle 3.892 mW
+                  against workload 34.024 mW at SS, 11.44% (pass, limit
+                  15%); 3.421 against 41.129 mW at TT, 8.32%; every pin
+                  annotated from both runs
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
 Runs C6 to C11 read the final database of L1 in the scratch build

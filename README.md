@@ -25,9 +25,8 @@ Detailed routing now converges: no router violation was left after ten
 iterations, nor after the ECO round's own route. The routed design meets
 setup and hold at every corner and mode, and the DRC, LVS, routing, slack,
 electrical, IR-drop and macro checks find nothing. Every own script passes on
-the same database but the idle ratio, whose first two runs stopped without a
-figure on their trace files (C17, C18); its third run (C20) had not ended
-when this landed.
+the same database; the idle ratio's first two runs stopped without a figure
+on their trace files (C17, C18), and its third (C20) passes.
 
 W1's verdict was SIGNOFF FAIL. Each of its six failures (routing, drc, lvs,
 slack, electrical, record) was a pending row left from W0 under which nothing
@@ -116,7 +115,7 @@ measured result and the run that made it.
 | Throughput, both lanes | >= 491 Msps | 491.52 Msps | W1 (bench workload) |
 | Pin-to-stream latency | <= 2,000 ns | 614.8 ns | W1 (bench workload) |
 | Context switch | <= 24 cycles | 24 cycles (SWITCH_TIME_MAX) | F7 (bench workload) |
-| Idle standard-cell power | <= 15% of full load | not measured on L2 when this landed: C17 and C18 stopped without a figure, C20 running | L1: 10.84% at SS, 8.15% at TT (C11) |
+| Idle standard-cell power | <= 15% of full load | 11.44% at SS (3.892 against 34.024 mW), 8.32% at TT | C20 |
 | SLVT share of cells | <= 25% | 5.4% of standard cells after the Vt swap | C16 |
 | Outline | 1.5:1 rectangle, 52% start | die 273.78 x 182.52 um, core 267.30 x 178.20 um (660 rows) from 52%; 54.67% at the end | P12, C19 |
 | Static IR drop at SS | <= 2% per rail | 0.68% on VDD, 0.70% on VSS (4.31 and 4.44 mV) at 104.1 mW, fed over the M9 pins | W1 |
