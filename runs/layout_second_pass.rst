@@ -409,3 +409,31 @@ bounds reached the trace, and OpenROAD's VCD reader does not take real
 values. Keeping the whole window module out of the trace (C18) kept the
 design out as well, so scripts/idle_power.sh now leaves out the lines of the
 real declarations alone (C20).
+
+ECO round E2 and final stage on 987e105
+=======================================
+
+E2 is the ECO stage of 987e105 on L2's detailed-route database
+(``make eco THREADS=8``), then ``make gds THREADS=8``. A first start of it
+was stopped after a few minutes, because a ``make check-idle-ratio`` launched
+meanwhile found the ECO stage out of date and started a second ECO run in the
+same folder; both were stopped, and the stage was started again alone. Its
+log:
+
+.. code-block:: text
+
+   clock buffer clkbuf_4_14__f_u_backlog_a.clk_read moved 75.9 um to the centre of its 10 loads
+   clock buffers moved: 1
+   RSZ-0042 Inserted 20 tie TIEHIx1_ASAP7_75t_L instances.
+   RSZ-0042 Inserted 83 tie TIELOx1_ASAP7_75t_L instances.
+   RSZ-0038 Inserted 123 buffers in 79 nets.
+   RSZ-0051 Resized 5 instances: 1 up, 0 up match, 0 down, 4 VT
+   RSZ-0032 Inserted 21 hold buffers.
+   nets touched by the round: 365, wires removed: 116
+   router: 2,801, 324, 277, 0 violations after iterations 0 to 3
+   routed, after the round: core_clk -0.5 ps setup (1 endpoint), +5.0 ps hold
+
+The final stage then moved 9 cells of that one path one flavour faster and 39
+slew drivers, as in L2's second final run, and gave core_clk +2.6 ps of setup
+at SS and +7.5 ps of hold at FF, no max transition violator, leakage at SS
+0.779 mW and 5.4% SLVT.
