@@ -94,6 +94,12 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+W2    987e105     the same command on the final database and GDS of E2:
+                  every check that had ended when this was written passes
+                  (clocks 28 of 28, slack, electrical, drc, lvs, ir, power,
+                  macros, gatesim, equiv and the function checks) but rtl,
+                  open as a tool item; routing, goals and record were still
+                  running
 W1    eca9a7b     ``signoff run signoff/dalkey_ddc.toml -j 10 --record`` on
                   the final database and GDS of L2: SIGNOFF FAIL; 21 checks
                   pass, among them drc, lvs, routing, slack, electrical,
@@ -180,6 +186,11 @@ C20   eca9a7b+    ``idle_power.sh`` with tracing off on the window
                   against workload 34.024 mW at SS, 11.44% (pass, limit
                   15%); 3.421 against 41.129 mW at TT, 8.32%; every pin
                   annotated from both runs
+
+C21   987e105     ``make -k own-checks THREADS=8`` on the final database of
+                  E2, beside W2: scan shift, four-state, clock tree (skew
+                  61.9 ps at SS, insertion 312.8 ps) and lane timing (least
+                  +71.4 ps) pass; the rest were still running
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
 Runs C6 to C11 read the final database of L1 in the scratch build
