@@ -95,11 +95,10 @@ The whole runs of the sign-off command are listed below.
 Run   Commit      Result
 ====  ==========  =========================================================
 W2    987e105     the same command on the final database and GDS of E2:
-                  every check that had ended when this was written passes
-                  (clocks 28 of 28, slack, electrical, drc, lvs, ir, power,
-                  macros, gatesim, equiv and the function checks) but rtl,
-                  open as a tool item; routing, goals and record were still
-                  running
+                  SIGNOFF OPEN, 27 checks pass (clocks 28 of 28, slack,
+                  electrical, routing, drc, lvs, ir, power, macros, goals,
+                  gatesim, equiv and the function checks); rtl open as a
+                  tool item; record N/A, its figures written
 W1    eca9a7b     ``signoff run signoff/dalkey_ddc.toml -j 10 --record`` on
                   the final database and GDS of L2: SIGNOFF FAIL; 21 checks
                   pass, among them drc, lvs, routing, slack, electrical,
@@ -190,7 +189,8 @@ C20   eca9a7b+    ``idle_power.sh`` with tracing off on the window
 C21   987e105     ``make -k own-checks THREADS=8`` on the final database of
                   E2, beside W2: scan shift, four-state, clock tree (skew
                   61.9 ps at SS, insertion 312.8 ps) and lane timing (least
-                  +71.4 ps) pass; the rest were still running
+                  +71.4 ps), idle ratio (11.44% at SS, 8.32% at TT), Vt
+                  mix (5.4% SLVT) and floorplan and scan (53 of 53) pass
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
 Runs C6 to C11 read the final database of L1 in the scratch build

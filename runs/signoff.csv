@@ -14,7 +14,7 @@ dalkey_ddc,hold_slack_ns,0.007533
 dalkey_ddc,max_delays_ns,1
 dalkey_ddc,period_ns,1
 dalkey_ddc,power_mw,104.087
-dalkey_ddc,setup_slack_ns,0.00263
+dalkey_ddc,setup_slack_ns,0.002568
 dalkey_ddc,synth_cells,116737
 dalkey_ddc,timed_endpoints,75076
-dalkey_ddc,wire_length_um,756277
+dalkey_ddc,wire_length_um,756189

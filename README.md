@@ -28,8 +28,10 @@ iterations, nor after each ECO round's own route. The routed design meets
 setup and hold at every corner and mode, and in W2 every check passes but
 rtl, a tool item. Every own script passes on the same database.
 
-W2's routing, goals and record checks had not ended when this landed, so
-W2 has no verdict here yet; every other check of W2 is as stated above.
+W2's verdict is **SIGNOFF OPEN**: 27 checks pass, rtl is open on its tool
+row, and frozen, antenna, rebuilt, levels, faults and record are N/A (record
+wrote its 19 figures to runs/signoff.csv). runs/excerpts/w2_signoff_summary.txt
+holds its output.
 
 W1's six failures (routing, drc, lvs, slack, electrical, record) were pending
 rows left from W0 under which nothing failed any more; those rows are
