@@ -175,10 +175,15 @@ OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-lane-timi
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
+# The own checks run beside the sign-off run: each uses one core for most of
+# its time, and neither reads the other's results. Their output goes to
+# $(BUILD)/checks/own_checks.log and is printed when both have ended.
 signoff: $(FINAL_GDS)
-	@status=0; \
+	@status=0; mkdir -p $(BUILD)/checks; \
+	$(MAKE) -k own-checks > $(BUILD)/checks/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/checks/own_checks.log; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
