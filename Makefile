@@ -38,8 +38,11 @@ DROUTE_DB    := $(BUILD)/droute/$(DESIGN).odb
 ECO_DB       := $(BUILD)/eco/$(DESIGN).odb
 FINAL_DB     := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS    := $(BUILD)/final/$(DESIGN).gds
+VIEWS_LEF    := $(BUILD)/views/$(DESIGN).lef
+VIEW_CORNERS := SS TT FF
+VIEWS_LIB    := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final gds signoff \
+.PHONY: synth floorplan pdn place scan cts groute droute eco final gds views signoff \
         check-floorplan check-placed ci ci-model ci-function ci-flow clean-flow FORCE
 
 synth:     $(NETLIST)
@@ -53,6 +56,7 @@ droute:    $(DROUTE_DB)
 eco:       $(ECO_DB)
 final:     $(FINAL_DB)
 gds:       $(FINAL_GDS)
+views:     $(VIEWS_LEF) $(VIEWS_LIB)
 
 # =============================================================================
 # Input stamps
@@ -146,6 +150,21 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha
 	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py,ERROR|Error)
 
 $(FINAL_GDS): $(FINAL_DB)
+
+# Hand-off views: the LEF abstract, and a Liberty view for each corner from a
+# session of its own
+$(BUILD)/views/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(BUILD)/final/$(DESIGN).spef flow/views.tcl flow/liberty.tcl $(SETTINGS) constraints/func.sdc,)
+
+$(VIEWS_LEF): $(BUILD)/views/inputs.sha
+	$(call run_stage,views,openroad -no_init -no_splash -exit flow/views.tcl,ERROR|^wrote)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/inputs.sha
+	@echo "liberty $*: openroad -no_init -no_splash -exit flow/liberty.tcl"
+	@VIEW_CORNER=$* openroad -no_init -no_splash -exit flow/liberty.tcl > $(BUILD)/views/liberty_$*.log 2>&1 || \
+	    { grep -E "ERROR" $(BUILD)/views/liberty_$*.log; exit 1; }
+	@grep -E "ERROR|^wrote" $(BUILD)/views/liberty_$*.log
+	@test -s $@
 
 # =============================================================================
 # Checks

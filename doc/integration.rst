@@ -80,16 +80,29 @@ Chain    Clock      Flops
 Hand-off views
 ==============
 
-The final stage of the flow (``make final``) writes the views in the
-following table into ``build/dalkey_ddc/final/``. A LEF abstract and
-per-corner Liberty timing views of the block are not built yet.
+The final stage of the flow (``make final``) writes the layout views into
+``build/dalkey_ddc/final/``, and ``make views`` writes the abstract and timing
+views of the routed block into ``build/dalkey_ddc/views/``. The following
+table lists them.
 
-==============  =====================================================
-View            Content
-==============  =====================================================
-GDS             layout of the block with the kit's cells as instances
-DEF             placed and routed database in DEF
-Netlist         final Verilog netlist, without fill and tap cells
-SPEF            parasitics extracted from the final layout
-SDC             constraints for the func and shift modes (constraints/)
-==============  =====================================================
+==============================  =====================================================
+View                            Content
+==============================  =====================================================
+final/dalkey_ddc.gds            layout of the block with the kit's cells as instances
+final/dalkey_ddc.def            placed and routed database in DEF
+final/dalkey_ddc.v              final Verilog netlist, without fill and tap cells
+final/dalkey_ddc.spef           parasitics extracted from the final layout
+views/dalkey_ddc.lef            LEF abstract: pins on M4 and M5, power pins on M9,
+                                every occupied layer blocked over the die
+views/dalkey_ddc_SS.lib         Liberty timing view at SS (0.63 V, 100 C), func mode
+views/dalkey_ddc_TT.lib         Liberty timing view at TT, func mode
+views/dalkey_ddc_FF.lib         Liberty timing view at FF, func mode
+constraints/func.sdc            functional mode constraints
+constraints/shift.sdc           scan shift constraints
+==============================  =====================================================
+
+Each Liberty view is written by ``write_timing_model`` in a session that
+loads only its own corner, from the final netlist, its parasitics and the
+func constraints. The SRAM macros have a typical view only, which the flow
+reads at every corner, so the arcs of the Liberty views that pass through a
+macro are estimates.

@@ -39,6 +39,8 @@ L2    7eb3a8f     groute  -1.3       -0.003    +4.2       0       n/a       26,0
 L2    1510b91     droute  -9.1       -0.018    -5.6       0       0         26,027 design    router converged after 10 iterations
 L2    d49b470     eco     -0.0       -0.000    +5.0       0       0         26,042 design    ties, slew, setup and hold repair
 L2    eca9a7b     final   +2.6       0.0       +7.5       0       0         26,042 design    setup and slew repair around Vt swap
+E2    987e105     eco     -0.5       n/a       +5.0       0       0         26,042 design    ECO round again, leaf buffer moved
+E2    987e105     final   +2.6       0.0       +7.5       0       0         26,042 design    final stage on E2, judged by W2, W3
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -94,6 +96,10 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+W3    49c5c0f     the sign-off command of ``make signoff`` on the final
+                  database and GDS of E2, without the own scripts: SIGNOFF
+                  OPEN, 28 checks pass, rtl open as a tool item, 5 N/A
+                  (runs/clean_build.rst)
 W2    987e105     the same command on the final database and GDS of E2:
                   SIGNOFF OPEN, 27 checks pass (clocks 28 of 28, slack,
                   electrical, routing, drc, lvs, ir, power, macros, goals,
@@ -220,6 +226,8 @@ layout_first_pass.rst                  P12, L1 and W0, first pass from placement
                                        GDS and the first whole sign-off run
 layout_second_pass.rst                 X1, D1, D2, CT1, R1 to R4, G1, E0, L2 and W1:
                                        grid, SRAM taps, rtl check, second pass
+clean_build.rst                        M1, W3, R5 and R6: make signoff from a clean
+                                       checkout, rtl check on the final netlist
 =====================================  ===================================================
 
 Surviving mutants

@@ -105,13 +105,19 @@ move the count.
 ## Targets and results
 
 The following table gives each target of the specification against the
-measured result and the run that made it.
+measured result and the run that made it. The SRAM macros are the kit's
+abstract fakeram models, whose timing and power views are typical only and
+are read at every corner. Figures marked as estimates rest on those views:
+the timing of paths that start or end at a macro, and the power and IR drop.
+The sign-off command adds the specification's macro power (3 mW for each
+256x32 macro, 5 mW for each of the others) to each macro's typical Liberty
+power, and the macros' share came to 74.2 mW of 104.1 mW in W3.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | core_clk placed setup at SS, ideal clock | WNS >= -50 ps before routing | 0.0 ps, no failing endpoint | P12, L2 placement |
-| Routed setup at SS, every mode | met | met: core_clk +2.6 ps (HB3 pre-sum) | W1 |
-| Routed hold, every corner and mode | met | met: +7.5 ps at FF | W1 |
+| Routed setup at SS, every mode | met | met: core_clk +2.6 ps (HB3 pre-sum); paths at the macros are estimates | W1 |
+| Routed hold, every corner and mode | met | met: +7.5 ps at FF; paths at the macros are estimates | W1 |
 | core_clk insertion and skew, every corner and mode | <= 350 ps, <= 80 ps | 312.8 ps; skew 61.9 ps at SS, 54.1 ps at TT, 50.0 ps at FF | C14 |
 | fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | fclk_a 109.4 ps, spread 9.8 ps; fclk_b 102.4 ps, spread 7.9 ps (SS, worst corner) | C14 |
 | Lane setup and hold per edge | met | least margin +71.4 ps (lane_b rise setup at SS) | C15 |
@@ -122,7 +128,7 @@ measured result and the run that made it.
 | Idle standard-cell power | <= 15% of full load | 11.44% at SS (3.892 against 34.024 mW), 8.32% at TT | C20 |
 | SLVT share of cells | <= 25% | 5.4% of standard cells after the Vt swap | C16 |
 | Outline | 1.5:1 rectangle, 52% start | die 273.78 x 182.52 um, core 267.30 x 178.20 um (660 rows) from 52%; 54.67% at the end | P12, C19 |
-| Static IR drop at SS | <= 2% per rail | 0.68% on VDD, 0.70% on VSS (4.31 and 4.44 mV) at 104.1 mW, fed over the M9 pins | W1 |
+| Static IR drop at SS | <= 2% per rail | estimate: 0.68% on VDD, 0.70% on VSS (4.31 and 4.44 mV) at 104.1 mW, fed over the M9 pins | W1 |
 | DRC, LVS, routing rules | clean | clean (DRC on the 107 sampled windows) | W1 |
 | Coverage | >= 90% lines and branches | 99.40% lines, 99.36% branches | W1 |
 | Mutants | >= 85% of 30, >= 70% of 20 | 29 of 30, 20 of 20 | W1 |
@@ -168,6 +174,7 @@ a scratch folder before large runs.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the placed-design and floorplan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with scan flops, power grid and placement into `build/dalkey_ddc/` |
 | `make check-placed`, `make check-floorplan` | the checks of the placed database |
+| `make views` | the hand-off views of the routed block: LEF abstract and a Liberty view for SS, TT and FF (doc/integration.rst) |
 | `make signoff` | the whole flow to GDS, `signoff run` with every check, and the project's own scripts (`make own-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make droute DROUTE_END_ITER=N` | detailed route that stops after iteration N (default 30; 0 for the router's first iteration only), also used by the ECO round |
 | `python3 model/make_cases.py` | regenerates the vector cases |
