@@ -196,7 +196,8 @@ SIGNOFF_ARGS ?=
 
 # The own checks run beside the sign-off run: each uses one core for most of
 # its time, and neither reads the other's results. Their output goes to
-# $(BUILD)/checks/own_checks.log and is printed when both have ended.
+# $(BUILD)/checks/own_checks.log and is printed when both have ended. Note
+# that make -n runs this recipe too, because it names $(MAKE).
 signoff: $(FINAL_GDS)
 	@status=0; mkdir -p $(BUILD)/checks; \
 	$(MAKE) -k own-checks > $(BUILD)/checks/own_checks.log 2>&1 & own=$$!; \

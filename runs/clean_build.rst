@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Clean build: make signoff from an empty checkout, rtl check
-==========================================================
+============================================================
 
 .. sectnum::
 
@@ -11,6 +11,68 @@ This record covers the first run of ``make signoff`` as one command from a
 clean checkout (M1), the whole sign-off run W3 on the final database of E2,
 and two more runs of the sign-off rtl check on E2's final netlist (R5, R6).
 Each run names its commit.
+
+Clean build M1
+==============
+
+M1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 49c5c0f, whose ``build/`` did not exist: every stage from synthesis to
+GDS, the ECO round included, then the sign-off command with every check and,
+beside it, the project's own scripts. It started at 05:57 and each stage
+ended as follows (the dated copies of the stage logs).
+
+========= ==========  ==========================================================
+Stage     Ended        Result
+========= ==========  ==========================================================
+synth     06:02        chip area 23,688 um2, the netlist of L2 byte for byte
+floorplan 06:02
+pdn       06:04        VDD and VSS connected (PSM-0040)
+place     06:11        timing report identical to L2's
+scan      06:12        chain list identical to L2's
+cts       06:29        core_clk -1.2 ps setup, +8.8 ps hold; reports identical
+groute    06:56        0 overflow, 965,988 um; guides identical to L2's
+droute    08:28        33,328, 3,893, 2,790, 89, 10, 8, 8, 1, 1, 0 violations,
+                       1 h 19 min, peak 40.9 GB; timing report identical
+eco       09:20        1 leaf clock buffer moved, 103 ties, 123 slew buffers,
+                       5 resized, 21 hold buffers; router 2,801, 324, 277, 0;
+                       core_clk -0.5 ps setup, +5.0 ps hold; as E2
+final     09:32        Vt swap, 668,342 fillers, GDS; core_clk +2.6 ps setup at
+                       SS, +7.5 ps hold at FF; final netlist identical to E2's
+sign-off  10:13        SIGNOFF OPEN after 2,353 s; own scripts all pass
+========= ==========  ==========================================================
+
+The sign-off command ran every check in the func and shift modes at SS, TT
+and FF. Its verdict, from runs/excerpts/m1_signoff_summary.txt:
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed, 1361 s
+   PASS  slack        39 of 39 items passed, 1294 s
+   PASS  clocks       28 of 28 items passed, 1692 s
+   PASS  routing      6 of 6 items passed, 2353 s
+   N/A   lock         (the lock folder was not found beside the clone, so nothing was compared)
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dalkey_ddc (not signed off): 26 passed; open: rtl; not applicable:
+     lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check found nothing to compare because the clone stood outside the
+project's work folder; W3 ran it on the same locked limits and it passed. The
+figures that record wrote equal those of W2 in runs/signoff.csv, so the file
+did not change. rtl is the tool item of signoff/pending, with the same 2,144
+registers and 256 macro inputs as W2 and W3.
+
+The own scripts ran beside the sign-off command (run C22), and every one
+passed: scan shift through all 11 chains, the four-state reset, clock tree
+(core_clk insertion 312.8 ps and skew 61.9 ps at SS), lane timing (least
+margin +71.4 ps, lane_b rise setup at SS), idle ratio (11.44% at SS, 8.32% at
+TT), Vt mix (5.4% SLVT) and the 53 floorplan and scan rules.
+runs/excerpts/m1_own_checks_summary.txt holds their tables. The exit status
+of the make command itself was not kept: the sign-off command ended on
+SIGNOFF OPEN, which exits 0, and every own script printed its pass line.
+
+After M1, ``make -j3 views THREADS=8`` on 06076e9 in the same folder (run V1,
+2 min 25 s) found every stage up to date and wrote the LEF abstract and the
+Liberty views at SS, TT and FF.
 
 Sign-off run W3
 ===============

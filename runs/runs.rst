@@ -41,6 +41,7 @@ L2    d49b470     eco     -0.0       -0.000    +5.0       0       0         26,0
 L2    eca9a7b     final   +2.6       0.0       +7.5       0       0         26,042 design    setup and slew repair around Vt swap
 E2    987e105     eco     -0.5       n/a       +5.0       0       0         26,042 design    ECO round again, leaf buffer moved
 E2    987e105     final   +2.6       0.0       +7.5       0       0         26,042 design    final stage on E2, judged by W2, W3
+M1    49c5c0f     final   +2.6       0.0       +7.5       0       0         26,042 design    make signoff from a clean checkout
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -96,6 +97,11 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+M1    49c5c0f     ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
+                  clean checkout into an empty build folder, every stage
+                  rebuilt: SIGNOFF OPEN, 26 checks pass, rtl open as a tool
+                  item, lock N/A outside the work folder, record wrote its
+                  19 figures (unchanged) (runs/clean_build.rst)
 W3    49c5c0f     the sign-off command of ``make signoff`` on the final
                   database and GDS of E2, without the own scripts: SIGNOFF
                   OPEN, 28 checks pass, rtl open as a tool item, 5 N/A
@@ -164,8 +170,6 @@ C11   e77b1c0     ``idle_power.sh`` with the final SPEF: idle 3.609 mW
                   against workload 33.286 mW at SS, 10.84% (pass, limit
                   15%); 3.319 against 40.727 mW at TT, 8.15%; every pin
                   annotated from both runs
-====  ==========  =========================================================
-
 C12   eca9a7b     ``scan_shift.sh`` on the final database of L2: 11 of 11
 C13   eca9a7b     ``four_state_reset.sh``: pass
 C14   eca9a7b     ``check_clock_tree.tcl``, every corner and mode: core_clk
@@ -191,12 +195,14 @@ C20   eca9a7b+    ``idle_power.sh`` with tracing off on the window
                   against workload 34.024 mW at SS, 11.44% (pass, limit
                   15%); 3.421 against 41.129 mW at TT, 8.32%; every pin
                   annotated from both runs
-
 C21   987e105     ``make -k own-checks THREADS=8`` on the final database of
                   E2, beside W2: scan shift, four-state, clock tree (skew
                   61.9 ps at SS, insertion 312.8 ps) and lane timing (least
                   +71.4 ps), idle ratio (11.44% at SS, 8.32% at TT), Vt
                   mix (5.4% SLVT) and floorplan and scan (53 of 53) pass
+C22   49c5c0f     the own scripts of M1, beside its sign-off command: all
+                  pass with C21's figures (runs/clean_build.rst)
+====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
 Runs C6 to C11 read the final database of L1 in the scratch build
@@ -226,8 +232,8 @@ layout_first_pass.rst                  P12, L1 and W0, first pass from placement
                                        GDS and the first whole sign-off run
 layout_second_pass.rst                 X1, D1, D2, CT1, R1 to R4, G1, E0, L2 and W1:
                                        grid, SRAM taps, rtl check, second pass
-clean_build.rst                        M1, W3, R5 and R6: make signoff from a clean
-                                       checkout, rtl check on the final netlist
+clean_build.rst                        M1, C22, V1, W3, R5 and R6: make signoff from a
+                                       clean checkout, rtl check on the final netlist
 =====================================  ===================================================
 
 Surviving mutants

@@ -18,61 +18,41 @@ design of run P11.
 
 ## Status
 
-The design is **not signed off**. The second pass L2 took one build through
-every stage from synthesis to GDS on commits 7eb3a8f to eca9a7b, and the
-sign-off command ran every check on its final database and GDS (run W1). The
-ECO round was then run again with one clock leaf buffer moved (E2, commit
-987e105), and the sign-off command ran every check once more (run W2).
-Detailed routing converges: no router violation was left after ten
-iterations, nor after each ECO round's own route. The routed design meets
-setup and hold at every corner and mode, and in W2 every check passes but
-rtl, a tool item. Every own script passes on the same database.
+The design is **not signed off**. Every check of the sign-off command passes
+except rtl, which fails on the scan-stitched netlist through a fault of the
+command and stays open as a tool item (below), so no run can yet give
+SIGNOFF PASS.
 
-W2's verdict is **SIGNOFF OPEN**: 27 checks pass, rtl is open on its tool
-row, and frozen, antenna, rebuilt, levels, faults and record are N/A (record
-wrote its 19 figures to runs/signoff.csv). runs/excerpts/w2_signoff_summary.txt
-holds its output.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` ran as one command from a
+clean checkout of commit 49c5c0f into an empty build folder (run M1, 4 h 16
+min): every stage from synthesis to GDS, the ECO round included, then the
+sign-off command with every check in the func and shift modes at SS, TT and
+FF, and the project's own scripts beside it. Its verdict is **SIGNOFF
+OPEN**: 26 checks pass, rtl is open on its tool row, and lock (the clone
+stood outside the work folder), frozen, antenna, rebuilt, levels, faults and
+record are N/A. Every own script passes. M1 rebuilt the design of the second
+pass exactly: its netlist, scan chains, stage reports and router counts are
+those of L2 and its ECO round E2, and detailed routing converged again to no
+violation after ten iterations. runs/clean_build.rst is its record.
 
-W1's six failures (routing, drc, lvs, slack, electrical, record) were pending
-rows left from W0 under which nothing failed any more; those rows are
-removed. W1's open clock slew item (78.6 ps at TT on the 10 registers of one
-read_a leaf, whose buffer legalization had left 75.9 um away) passes in W2,
-after flow/eco.tcl moved that buffer beside its registers. Still open, and
-listed in signoff/pending:
+Open, and listed in signoff/pending:
 
-- rtl: a tool item. The check fails on every scan-stitched netlist and passes
-  on the same netlist with SI back on D; equiv of the final netlist and the
-  rtl proof of the placed netlist stand in.
-
-Neither the whole flow from an empty `build/` nor `make signoff` as one
-command ran in this pass: L2 reused L1's build folder, where every stage from
-synthesis on ran again because its inputs changed, and the sign-off command
-and the own scripts ran as the two commands that `make signoff` runs.
-
-What changed since the first pass L1 and W0 (runs/layout_second_pass.rst):
-
-- power grid: rail via stacks of two cut columns (M3 shorts after the
-  router's first iteration 17,119 in L1, 1,031 in L2), macro stacks of four,
-  and M8 straps centred between rails (runs X1, D1, D2);
-- SRAM clock taps trimmed to a lead of 22 ps at FF (CT1), which took the
-  core_clk skew at SS from 96.7 to 61.9 ps;
-- the final stage keeps the clock leaf buffers at SLVT and mends setup and
-  slew in the same footprint around the Vt swap; the ECO round moves a clock
-  leaf buffer that stands far from its registers;
-- the sign-off rtl check fails on any scan-stitched netlist of the design and
-  passes on the same netlist with SI back on D (runs R1 to R4).
+- rtl, a tool item. The check fails with 2,144 of 19,444 registers on the
+  final netlist, fails the same with every SE pin tied low (R5), and passes
+  with every SI pin moved back to its flop's D (R6), although all three give
+  every register the next state D. equiv of the final netlist against the
+  synthesized one, the rtl proof of the final netlist with SI on D (R6) and
+  the scan_flops rule of the floorplan check stand in.
 
 Figures come from these runs (runs/runs.rst lists every run):
 
-- layout L2: `make groute THREADS=8`, `make droute THREADS=8` and
-  `make gds THREADS=8` in one build folder, on the commits named in
-  runs/layout_second_pass.rst; E2 then reran the ECO round and the final
-  stage on commit 987e105 (`make gds THREADS=8`);
-- sign-off W1 on L2's first final database and W2 on E2's:
-  `signoff run signoff/dalkey_ddc.toml -j 10 --record`;
-- own scripts: `make -k own-checks THREADS=8` beside each sign-off run (runs
-  C12 to C20 on L2, C21 on E2). These are the two commands that
-  `make signoff` runs one after the other.
+- M1: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of
+  49c5c0f; its layout is the layout of L2 with E2 (commits 7eb3a8f to
+  987e105, runs/layout_second_pass.rst), whose stage figures the tables give;
+- W1, W2 and W3, whole sign-off runs on the final databases of L2 and E2
+  (W3 ran the lock check, which passed);
+- the own scripts C12 to C21 on L2 and E2, and M1's own scripts;
+- the hand-off views: `make views` on M1's final database (run V1).
 
 **RTL freeze** is declared at commit 8da2ddc, the last RTL change (the
 multiplier split of P10). From here on, every RTL change needs a reason from a
@@ -86,12 +66,12 @@ utilization.
 | Specification, interface specification, integration notes, review record | written; every review row names a run with its result |
 | Reference model and vectors | bit-exact model of one network, 15 model tests pass |
 | RTL | every unit and all 14 macros at full size; HB1_TAPS 15; frozen at 8da2ddc |
-| Testbench | 10 runs, 16 items, all pass in sign-off's bench check; coverage and mutants pass (W1) |
+| Testbench | 10 runs, 16 items, all pass in sign-off's bench check; coverage and mutants pass (W1, M1) |
 | Constraints | func and shift modes, both before and after the clock tree |
-| Flow | every stage from synthesis to GDS in make, the ECO round on the routed database included (L2) |
-| Routed timing | met: core_clk +2.6 ps setup at SS, +7.5 ps hold at FF (L2 final stage; W1 slack) |
-| Own sign-off scripts | every script passes on the final database of L2 |
-| Size | 121,830 standard cells, 5,004 taps and 14 macros in the final database of L2, against the planned 50,000 (see below) |
+| Flow | every stage from synthesis to GDS and the hand-off views in make, the ECO round on the routed database included; rebuilt from a clean checkout by `make signoff` (M1) |
+| Routed timing | met: core_clk +2.6 ps setup at SS, +7.5 ps hold at FF (E2 and M1 final stage; W2, W3 and M1 slack) |
+| Own sign-off scripts | every script passes on the final database of M1 (C22), as on E2 (C21) |
+| Size | 121,830 standard cells, 5,004 taps and 14 macros in the final database of M1, against the planned 50,000 (see below) |
 
 The design is about twice the planned size. The first synthesis, at
 HB1_TAPS 23, gave 108,071 cells; the RTL at HB1_TAPS 15, the accepted length
@@ -116,24 +96,24 @@ power, and the macros' share came to 74.2 mW of 104.1 mW in W3.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | core_clk placed setup at SS, ideal clock | WNS >= -50 ps before routing | 0.0 ps, no failing endpoint | P12, L2 placement |
-| Routed setup at SS, every mode | met | met: core_clk +2.6 ps (HB3 pre-sum); paths at the macros are estimates | W1 |
-| Routed hold, every corner and mode | met | met: +7.5 ps at FF; paths at the macros are estimates | W1 |
-| core_clk insertion and skew, every corner and mode | <= 350 ps, <= 80 ps | 312.8 ps; skew 61.9 ps at SS, 54.1 ps at TT, 50.0 ps at FF | C14 |
-| fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | fclk_a 109.4 ps, spread 9.8 ps; fclk_b 102.4 ps, spread 7.9 ps (SS, worst corner) | C14 |
-| Lane setup and hold per edge | met | least margin +71.4 ps (lane_b rise setup at SS) | C15 |
-| Clock slew at register clock pins, TT | <= 60 ps | met after E2 (W1: 78.6 ps on 10 of 18,176 pins, one misplaced leaf buffer) | W2 |
-| Throughput, both lanes | >= 491 Msps | 491.52 Msps | W1 (bench workload) |
-| Pin-to-stream latency | <= 2,000 ns | 614.8 ns | W1 (bench workload) |
+| Routed setup at SS, every mode | met | met: core_clk +2.6 ps (HB3 pre-sum); paths at the macros are estimates | W1, M1 |
+| Routed hold, every corner and mode | met | met: +7.5 ps at FF; paths at the macros are estimates | W1, M1 |
+| core_clk insertion and skew, every corner and mode | <= 350 ps, <= 80 ps | 312.8 ps; skew 61.9 ps at SS, 54.1 ps at TT, 50.0 ps at FF | C14, C22 |
+| fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | fclk_a 109.4 ps, spread 9.8 ps; fclk_b 102.4 ps, spread 7.9 ps (SS, worst corner) | C14, C22 |
+| Lane setup and hold per edge | met | least margin +71.4 ps (lane_b rise setup at SS) | C15, C22 |
+| Clock slew at register clock pins, TT | <= 60 ps | met after E2 (W1: 78.6 ps on 10 of 18,176 pins, one misplaced leaf buffer) | W2, M1 |
+| Throughput, both lanes | >= 491 Msps | 491.52 Msps | W1, M1 (bench workload) |
+| Pin-to-stream latency | <= 2,000 ns | 614.8 ns | W1, M1 (bench workload) |
 | Context switch | <= 24 cycles | 24 cycles (SWITCH_TIME_MAX) | F7 (bench workload) |
-| Idle standard-cell power | <= 15% of full load | 11.44% at SS (3.892 against 34.024 mW), 8.32% at TT | C20 |
-| SLVT share of cells | <= 25% | 5.4% of standard cells after the Vt swap | C16 |
-| Outline | 1.5:1 rectangle, 52% start | die 273.78 x 182.52 um, core 267.30 x 178.20 um (660 rows) from 52%; 54.67% at the end | P12, C19 |
-| Static IR drop at SS | <= 2% per rail | estimate: 0.68% on VDD, 0.70% on VSS (4.31 and 4.44 mV) at 104.1 mW, fed over the M9 pins | W1 |
-| DRC, LVS, routing rules | clean | clean (DRC on the 107 sampled windows) | W1 |
-| Coverage | >= 90% lines and branches | 99.40% lines, 99.36% branches | W1 |
-| Mutants | >= 85% of 30, >= 70% of 20 | 29 of 30, 20 of 20 | W1 |
-| Floorplan and scan rules | plan | 53 of 53 on the final database | C19 |
-| Four-state reset (R3) | no control output unknown | pass, stream valids watched from the third cycle of core reset | C13 |
+| Idle standard-cell power | <= 15% of full load | 11.44% at SS (3.892 against 34.024 mW), 8.32% at TT | C20, C22 |
+| SLVT share of cells | <= 25% | 5.4% of standard cells after the Vt swap | C16, C22 |
+| Outline | 1.5:1 rectangle, 52% start | die 273.78 x 182.52 um, core 267.30 x 178.20 um (660 rows) from 52%; 54.67% at the end | P12, C19, C22 |
+| Static IR drop at SS | <= 2% per rail | estimate: 0.68% on VDD, 0.70% on VSS (4.31 and 4.44 mV) at 104.1 mW, fed over the M9 pins | W1, M1 |
+| DRC, LVS, routing rules | clean | clean (DRC on the 107 sampled windows) | W1, M1 |
+| Coverage | >= 90% lines and branches | 99.40% lines, 99.36% branches | W1, M1 |
+| Mutants | >= 85% of 30, >= 70% of 20 | 29 of 30, 20 of 20 | W1, M1 |
+| Floorplan and scan rules | plan | 53 of 53 on the final database | C19, C22 |
+| Four-state reset (R3) | no control output unknown | pass, stream valids watched from the third cycle of core reset | C13, C22 |
 
 ## Documents
 
@@ -157,7 +137,7 @@ power, and the macros' share came to 74.2 mW of 104.1 mW in W3.
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the project's own checks: placed design, floorplan and scan rules, clock tree, lane timing, Vt mix, scan shift, four-state reset, idle ratio |
 | signoff/ | sign-off configuration and the specification's locked limits |
-| runs/ | run table and run records; runs/signoff.csv is written by `signoff run --record` (run W1) |
+| runs/ | run table and run records; runs/signoff.csv is written by `signoff run --record` (runs W1, W2 and M1) |
 
 ## Tools
 
