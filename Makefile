@@ -42,7 +42,7 @@ VIEWS_LEF    := $(BUILD)/views/$(DESIGN).lef
 VIEW_CORNERS := SS TT FF
 VIEWS_LIB    := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final gds views signoff \
+.PHONY: synth floorplan pdn place scan cts groute droute eco final gds views handoff signoff \
         check-floorplan check-placed ci ci-model ci-function ci-flow clean-flow FORCE
 
 synth:     $(NETLIST)
@@ -151,20 +151,48 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha
 
 $(FINAL_GDS): $(FINAL_DB)
 
-# Hand-off views: the LEF abstract, and a Liberty view for each corner from a
-# session of its own
-$(BUILD)/views/inputs.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) $(BUILD)/final/$(DESIGN).spef flow/views.tcl flow/liberty.tcl $(SETTINGS) constraints/func.sdc,)
+# Hand-off views: the LEF abstract and both netlists, and a Liberty view for
+# each corner and mode from a session of its own. They are written from the
+# final database as sign-off read it, and make never rebuilds that database
+# for them. Every stage's stamp holds THREADS, so a hand-off run with another
+# thread count would otherwise remake the whole flow and leave the sign-off
+# reports behind.
+VIEWS_NETLIST := $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_physical.v
+VIEWS_SHIFT   := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner)_shift.lib)
+HANDOFF_RUN   ?= unnamed
 
-$(VIEWS_LEF): $(BUILD)/views/inputs.sha
+views: $(VIEWS_NETLIST) $(VIEWS_SHIFT)
+
+$(BUILD)/views/inputs.sha: FORCE
+	@for file in $(FINAL_DB) $(BUILD)/final/$(DESIGN).spef; do \
+	    test -s $$file || { echo "views: $$file is missing, run make signoff first"; exit 1; }; \
+	done
+	$(call stamp,$(FINAL_DB) $(BUILD)/final/$(DESIGN).spef flow/views.tcl flow/liberty.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc,)
+
+$(VIEWS_LEF) $(VIEWS_NETLIST) &: $(BUILD)/views/inputs.sha
 	$(call run_stage,views,openroad -no_init -no_splash -exit flow/views.tcl,ERROR|^wrote)
+	@for file in $(VIEWS_LEF) $(VIEWS_NETLIST); do test -s $$file; done
+
+define liberty_view
+	@echo "liberty $(1) $(2): openroad -no_init -no_splash -exit flow/liberty.tcl"
+	@VIEW_CORNER=$(1) VIEW_MODE=$(2) openroad -no_init -no_splash -exit flow/liberty.tcl \
+	    > $(BUILD)/views/liberty_$(1)_$(2).log 2>&1 || \
+	    { grep -E "ERROR" $(BUILD)/views/liberty_$(1)_$(2).log || tail -n 5 $(BUILD)/views/liberty_$(1)_$(2).log; exit 1; }
+	@grep -E "ERROR|^wrote" $(BUILD)/views/liberty_$(1)_$(2).log
+	@test -s $@
+endef
+
+# The shift rule has the shorter stem, so make takes it for the shift views
+$(BUILD)/views/$(DESIGN)_%_shift.lib: $(BUILD)/views/inputs.sha
+	$(call liberty_view,$*,shift)
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/inputs.sha
-	@echo "liberty $*: openroad -no_init -no_splash -exit flow/liberty.tcl"
-	@VIEW_CORNER=$* openroad -no_init -no_splash -exit flow/liberty.tcl > $(BUILD)/views/liberty_$*.log 2>&1 || \
-	    { grep -E "ERROR" $(BUILD)/views/liberty_$*.log; exit 1; }
-	@grep -E "ERROR|^wrote" $(BUILD)/views/liberty_$*.log
-	@test -s $@
+	$(call liberty_view,$*,func)
+
+# The package for chip integration, from the views and the reports that make
+# signoff left in $(BUILD)/checks and build/signoff
+handoff: views
+	HANDOFF_RUN=$(HANDOFF_RUN) scripts/handoff.sh
 
 # =============================================================================
 # Checks
@@ -187,7 +215,7 @@ check-placed: $(PLACE_DB)
 FINAL_SPEF := $(BUILD)/final/$(DESIGN).spef
 CHAINS     := $(BUILD)/scan/chains.txt
 OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-lane-timing \
-              check-idle-ratio check-vt-mix check-floorplan-final
+              check-idle-ratio check-vt-mix check-floorplan-final check-agc-mutant
 
 .PHONY: $(OWN_CHECKS) own-checks
 
@@ -229,6 +257,10 @@ check-vt-mix: $(FINAL_DB)
 
 check-floorplan-final: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) CHECK_CHAINS=$(CHAINS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The AGC mutant that the bench cannot catch, proved equal to the design
+check-agc-mutant:
+	scripts/agc_mutant_equiv.sh $(BUILD)/checks/agc_equiv
 
 # =============================================================================
 # Continuous integration

@@ -4,105 +4,405 @@ Dalkey-DDC receive channelizer: integration notes
 
 .. sectnum::
 
-Placement in the modem
-======================
+.. contents::
+   :local:
+   :depth: 1
 
-Dalkey-DDC is placed beside the RF interface PHY, with its lane pins on the
-west edge facing the PHY, its stream pins on the east edge facing the modem's
-sample consumers and its register port on the north edge. The block is one
-flat hard macro with its own core_clk tree and root clock gates.
+Block
+=====
+
+Dalkey-DDC is one flat hard macro, ``dalkey_ddc``, of 273.78 x 182.52 um
+(class BLOCK in its LEF). It is placed beside the RF interface PHY with its
+lane pins on the west edge, its stream pins on the east edge facing the
+sample consumers, its register port on the north edge, and core_clk, core
+reset and the test pins on the south edge. Signals are routed on M2 to M7,
+and the supply uses M8 and M9. The LEF blocks every layer that holds a shape
+over the whole die, M1 to M9 included, so chip wiring meets the block at its
+pins only and cannot cross it.
+
+Figures in this document come from run M1 (``make signoff`` from a clean
+checkout of 49c5c0f), its own scripts (run C22) and the views written from
+its final database (run V1). Figures that rest on the typical-only SRAM
+views are marked as estimates and listed in section `Estimates`_.
+
+Pins
+====
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. Each is 0.024 um wide and 0.084 um deep, at a pitch of
+0.096 um. Positions are pin centres from the lower left corner of the die,
+read from the final database of M1, whose pins the LEF of V1 repeats. Along
+the west and east edges the pins are listed from south to north, along the
+north and south edges from west to east. The order within a group was
+chosen by the pin placer of the floorplan stage inside the region that the
+floorplan script gives the group.
+
+The following table gives the west edge. The two lane groups are kept
+together and are 0.288 um apart.
+
+==============  ========
+Pin             y (um)
+==============  ========
+lane_b_rst_n    90.444
+lane_b_frame    90.540
+lane_b_data[0]  90.636
+lane_b_data[1]  90.732
+lane_b_data[2]  90.828
+lane_b_data[3]  90.924
+lane_b_data[4]  91.020
+lane_b_data[5]  91.116
+fclk_b          91.212
+lane_a_rst_n    91.500
+lane_a_frame    91.596
+lane_a_data[0]  91.692
+lane_a_data[1]  91.788
+lane_a_data[2]  91.884
+lane_a_data[3]  91.980
+lane_a_data[4]  92.076
+lane_a_data[5]  92.172
+fclk_a          92.268
+==============  ========
+
+The east edge holds 68 pins without a gap, from y = 88.044 to 94.476 um.
+The following table gives each run of pins by its first position, with
+``[m:n]`` for consecutive bits in that order.
+
+========  ==============================================================
+From y    Pins in order
+========  ==============================================================
+88.044    m_axis_b_tdata[28], m_axis_b_tvalid, m_axis_b_tready,
+          m_axis_b_tdata[9:3], m_axis_b_tdata[31:30], m_axis_b_tdata[2],
+          m_axis_b_tdata[29], m_axis_b_tdata[0], m_axis_b_tdata[10:19],
+          m_axis_b_tdata[1], m_axis_b_tdata[20:27]
+91.308    m_axis_a_tdata bits 8, 20, 31, then m_axis_a_tready, then bits
+          16, 26, 21, 18, 12, 27, 23, 13, 3, 29, 7, 24, then
+          m_axis_a_tvalid, then bits 2, 14, 4, 1, 22, 25, 28, 30, 5, 9,
+          11, 15, 17, 6, 19, 10, 0
+========  ==============================================================
+
+The north edge holds the 77 register port pins without a gap, from
+x = 148.908 to 156.204 um, as the following table gives.
+
+========  ==============================================================
+From x    Pins in order
+========  ==============================================================
+148.908   cfg_wdata[12:10], cfg_wdata[0], cfg_req
+149.388   cfg_rdata[9:3], cfg_rdata[31:30], cfg_rdata[2],
+          cfg_rdata[29:20], cfg_rdata[1], cfg_rdata[19:10], cfg_rdata[0]
+152.460   cfg_addr[7:0], cfg_ack
+153.324   cfg_wdata[14:19], cfg_wdata[1], cfg_wdata[20:29], cfg_wdata[2],
+          cfg_wdata[30:31], cfg_wdata[3:9], cfg_write, ctl_clk,
+          ctl_rst_n, cfg_wdata[13]
+========  ==============================================================
+
+The south edge holds 26 pins without a gap, from x = 148.908 to
+151.308 um, as the following table gives.
+
+========  ==============================================================
+From x    Pins in order
+========  ==============================================================
+148.908   scan_out[4], test_mode, scan_out[1], scan_out[8], scan_out[5],
+          scan_out[7], scan_out[2], core_rst_n, scan_out[10],
+          scan_out[3], scan_out[6], scan_out[9], scan_en, scan_out[0]
+150.252   core_clk, scan_in[0], scan_in[10], scan_in[1:9]
+========  ==============================================================
 
 Clocks
 ======
 
-The following table gives what the chip must supply.
+The four clocks are asynchronous to each other, and the chip needs no phase
+or frequency relation between them. The following table gives what the chip
+must supply, as the constraints set it, and the mean clock arrival at the
+block's registers in M1, against which the stream and register port budgets
+count.
 
-=========  ===========  ===============================================================
-Clock      Frequency    Source and requirement
-=========  ===========  ===============================================================
-core_clk   1.0 GHz      modem PLL; enters on the south edge; no relation to the others
-fclk_a     491.52 MHz   forwarded by the PHY with lane A; both edges carry data
-fclk_b     491.52 MHz   forwarded by the PHY with lane B
-ctl_clk    100 MHz      control clock of the register master
-=========  ===========  ===============================================================
+=========  ==========  ==========  ==========  =============================
+Clock      Period,     Period,     Unc. s / h  Mean arrival at registers,
+           func        shift       (ps)        SS / TT / FF (ps)
+=========  ==========  ==========  ==========  =============================
+core_clk   1.000 ns    10.0 ns     30 / 10     277.8 / 218.3 / 185.3
+fclk_a     2.0345 ns   10.0 ns     40 / 10     91.1 / 76.7 / 69.7
+fclk_b     2.0345 ns   10.0 ns     40 / 10     86.5 / 71.5 / 64.1
+ctl_clk    10.0 ns     10.0 ns     300 / 10    115.4 / 87.6 / 72.8
+=========  ==========  ==========  ==========  =============================
 
-The lane data and frame pins must be routed with their forwarded clock so
-that they are valid from 220 ps before to 220 ps after each edge at the
-block's pins. In scan shift every clock is driven at 10 ns on its own port.
+fclk_a and fclk_b are forwarded by the PHY with their lanes, and both edges
+carry data, so the chip must route each lane's data and frame pins as one
+group with its clock. The block's own trees were measured in C22 at SS:
+core_clk insertion 312.8 ps and skew 61.9 ps, fclk_a insertion 109.4 ps
+with a spread of 9.8 ps at the capture flops, and fclk_b 102.4 ps with
+7.9 ps.
+
+Clock-domain crossings run only between core_clk and each of the other three
+clocks, through two-flop synchronizers, Gray-coded FIFO pointers and
+handshake toggles. In both modes they are bounded by
+``set_max_delay 1000 -ignore_clock_latency`` in each direction and carry no
+hold check. The chip must not time these clocks against each other.
 
 Resets
 ======
 
-Each domain has its own active-low reset, which may be asserted at any time
-and released asynchronously. The minimum lengths are 30 ns for core_rst_n
-and ctl_rst_n and 10 ns for the lane resets. After core_rst_n the register
-bank holds its reset values, so software must program each network again.
+Each domain has its own active-low reset pin. A reset may be asserted at any
+time, and it is released inside the block through a two-stage synchronizer
+and one more register, so the chip need not synchronize it. The following
+table gives the minimum lengths. What each reset clears is given in the
+interface specification, section Resets.
+
+============  ==================================  ========
+Pin           Synchronized into                   Minimum
+============  ==================================  ========
+core_rst_n    core_clk, ctl_clk, fclk_a, fclk_b   30 ns
+ctl_rst_n     ctl_clk, core_clk                   30 ns
+lane_a_rst_n  fclk_a, core_clk                    10 ns
+lane_b_rst_n  fclk_b, core_clk                    10 ns
+============  ==================================  ========
+
+The path from each reset pin to its synchronizers is bounded by
+``set_max_delay 1000 -ignore_clock_latency`` without a hold check. M1 met it
+with a recovery slack of +719 ps at SS. In shift mode every reset pin must be
+held high.
+
+Port budgets
+============
+
+Every input is driven by a BUFx2_ASAP7_75t_L in the constraints, clocks
+included, and every output drives 4.0 fF, in both modes. The lane budgets
+count from the forwarded clock at its pin. Every other budget counts from
+the mean arrival of its clock at the block's registers (section `Clocks`_),
+so the chip's clock at its own flops on these paths must be balanced to that
+arrival. The Liberty views carry it as the clock insertion of each clock pin.
+The following table gives the functional mode.
+
+=================================  ===============  ==========  ==========
+Ports                              Clock and edge   Input max   Output max
+                                                    / min (ps)  / min (ps)
+=================================  ===============  ==========  ==========
+lane_a_data[5:0], lane_a_frame     fclk_a, both     797.3 /
+                                   edges, at pin    220.0
+lane_b_data[5:0], lane_b_frame     fclk_b, both     797.3 /
+                                   edges, at pin    220.0
+m_axis_a_tready, m_axis_b_tready   core_clk rise    450.0 / 0
+m_axis_a_tdata, m_axis_a_tvalid,   core_clk rise                450.0 / 0
+m_axis_b_tdata, m_axis_b_tvalid
+cfg_req, cfg_write, cfg_addr,      ctl_clk rise     5000 / 0
+cfg_wdata
+cfg_ack, cfg_rdata                 ctl_clk rise                 5000 / 0
+scan_in[7:0]                       core_clk rise    400.0 / 0
+scan_in[8], scan_in[9]             fclk_a, fclk_b   813.8 / 0
+                                   fall
+scan_in[10]                        ctl_clk rise     4000 / 0
+scan_out[7:0]                      core_clk rise                400.0 / 0
+scan_out[8], scan_out[9]           fclk_a, fclk_b               813.8 / 0
+                                   rise
+scan_out[10]                       ctl_clk rise                 4000 / 0
+=================================  ===============  ==========  ==========
+
+The lane delays state the PHY's window: data and frame are valid from 220 ps
+before to 220 ps after each edge, so each edge launches data that arrives at
+most 797.3 ps (half a period less 220 ps) after it. The scan port budgets are
+40% of the chain clock, and scan_in[8] and scan_in[9] count from the falling
+edge because their chains start with falling-edge flops.
+
+The following table gives the shift mode, in which every clock runs at
+10.0 ns and every budget, the lanes' included, is 40% of the period and
+counts from the mean arrival of its clock.
+
+=================================  ===============  ==========  ==========
+Ports                              Clock and edge   Input max   Output max
+                                                    / min (ps)  / min (ps)
+=================================  ===============  ==========  ==========
+m_axis_a_tready, m_axis_b_tready,  core_clk rise    4000 / 0
+scan_in[7:0]
+m_axis_a_tdata, m_axis_a_tvalid,   core_clk rise                4000 / 0
+m_axis_b_tdata, m_axis_b_tvalid,
+scan_out[7:0]
+lane_a_data[5:0], lane_a_frame     fclk_a rise      4000 / 0
+lane_b_data[5:0], lane_b_frame     fclk_b rise      4000 / 0
+scan_in[8], scan_in[9]             fclk_a, fclk_b   4000 / 0
+                                   fall
+scan_out[8], scan_out[9]           fclk_a, fclk_b               4000 / 0
+                                   rise
+cfg_req, cfg_write, cfg_addr,      ctl_clk rise     4000 / 0
+cfg_wdata, scan_in[10]
+cfg_ack, cfg_rdata, scan_out[10]   ctl_clk rise                 4000 / 0
+=================================  ===============  ==========  ==========
+
+The following table lists the exceptions and held values of both modes. Each
+carries its reason in the constraints.
+
+===================================================  ======  ======
+Exception                                            func    shift
+===================================================  ======  ======
+test_mode and scan_en held at 0 (case analysis)      yes     no
+test_mode and scan_en held at 1 (case analysis)      no      yes
+reset pins held at 1 (case analysis)                 no      yes
+max delay 1000 ps without clock latency, and no      yes     no
+hold check, from the four reset pins
+max delay 1000 ps without clock latency, and no      yes     yes
+hold check, between core_clk and each other clock
+derates 0.95 early and 1.05 late on cells and nets   yes     yes
+derates 0.90 early and 1.10 late on the SRAM macros  yes     yes
+===================================================  ======  ======
+
+In M1 every port budget was met at every corner in both modes. The least
+output slack in the functional mode was +185.8 ps for setup at SS
+(m_axis_b_tvalid) and +51.7 ps for hold at FF (scan_out[4]). The least lane
+margin was +71.4 ps, for lane_b setup at the rising edge at SS (C22).
 
 Power
 =====
 
-The block has one supply, VDD and VSS, on an M8 and M9 mesh. The static drop
-limit of the block is 2% of 0.63 V at the slow corner. A chip-level drop adds
-to it, so the chip's own grid budget must leave room for the block's share.
-The standby target applies with both lanes stopped and core_clk running. The
-root clock gates then close every gated branch, so the standby power is the
-free branch, the tree above the gates and the leakage.
+The block has one supply, VDD and VSS. Its pins are the M9 straps of its
+grid, 37 for each net, each 1.0 um wide and running north to south over the
+core from about y = 2.1 to 180.4 um. Each net's straps are 7.2 um apart and
+the two nets alternate, the first VDD strap spanning x = 4.54 to 5.54 um and
+the first VSS strap x = 8.14 to 9.14 um. M8 carries the horizontal straps
+below them.
 
-Synthesis maps the logic to LVT, RVT and SLVT cells, with LVT flops and SLVT
-clock buffers. After the last timing repair, each cell that keeps 20 ps of
-setup slack at SS and 5 ps of hold slack at FF is moved one flavour slower
-(SLVT to LVT, LVT to RVT) in the same footprint, because leakage at SS is
-several times that at TT. Synchronizer flops, the root gates, the lane
-capture trees, the buffers that clock SRAMs alone and the buffers that drive
-register clock pins keep their cells.
+The static drop limit of the block is 2% of the supply per rail. The sign-off
+ir check of M1 gave the following drops, at 104.1 mW on the workload
+testbench run at SS (0.63 V, 100 C) in the functional mode.
+
+=====  =========  =======  ==================================
+Rail   Drop (mV)  Drop     Worst place
+=====  =========  =======  ==================================
+VDD    4.31       0.68%    backlog B bank 1, (39.17, 23.33) um
+VSS    4.44       0.70%    backlog B bank 3, (60.89, 22.94) um
+=====  =========  =======  ==================================
+
+The analysis held every one of the 37 pin shapes of each net on M9 at an
+ideal supply along its whole length, since the configuration names no other
+sources. The chip's own grid must therefore bring the supply to every strap,
+and its drop to the straps adds to the block's. The block takes a share of
+2% by its limit, of which it used 0.70% in M1. A chip that feeds fewer
+points of the straps adds drop inside the block that these figures do not
+include.
+
+The 104.1 mW is an estimate. It holds 74.2 mW of macro power, taken as
+3 mW for each 256x32 macro and 5 mW for each 256x64 and 64x256 macro over
+the typical Liberty power. The standard cells drew 34.0 mW on the same
+workload at SS, and 3.89 mW in standby (both lanes stopped, core_clk
+running), an idle ratio of 11.44% against the limit of 15% (C22).
 
 Scan
 ====
 
-The block has 11 scan chains on scan_in[10:0] and scan_out[10:0]. Chains 0 to
-7 are clocked by core_clk, chain 8 by fclk_a, chain 9 by fclk_b and chain 10
-by ctl_clk. test_mode bypasses the reset synchronizers and scan_en enables
-shift and opens the clock gates. Both must be held at 0 in function. Every
-scan flop has an inverting output, so each chain inverts once per flop.
+The block has 11 scan chains on scan_in[10:0] and scan_out[10:0]. test_mode
+replaces every reset synchronizer output by its pin, and scan_en selects the
+scan input of every scan flop and opens every clock gate. Both must be held
+at 0 in function. Only the shift is timed. No mode times test_mode at 1 with
+scan_en at 0, so a capture cycle has no timing of its own.
 
-The following table gives the chain lengths of run P11.
+The following table gives the chains of M1 (scan stage chain list, checked by
+the scan shift simulation of C22). Every scan flop feeds the next through its
+inverting output, so a chain with an odd number of flops inverts the data
+that passes through it.
 
-=======  =========  ===========================
-Chain    Clock      Flops
-=======  =========  ===========================
-0 to 3   core_clk   2,194 each
-4 to 7   core_clk   2,193 each
-8        fclk_a     264, falling-edge flops first
-9        fclk_b     264, falling-edge flops first
-10       ctl_clk    80
-=======  =========  ===========================
+=======  =========  =====================================  =========
+Chain    Clock      Flops                                  Output
+=======  =========  =====================================  =========
+0 to 3   core_clk   2,194 each, rising edge                true
+4 to 7   core_clk   2,193 each, rising edge                inverted
+8        fclk_a     264: 7 falling-edge flops, then 257    true
+                    rising-edge flops
+9        fclk_b     264, as chain 8                        true
+10       ctl_clk    80, rising edge                        true
+=======  =========  =====================================  =========
 
-Hand-off views
-==============
+Views and hand-off
+==================
 
-The final stage of the flow (``make final``) writes the layout views into
-``build/dalkey_ddc/final/``, and ``make views`` writes the abstract and timing
-views of the routed block into ``build/dalkey_ddc/views/``. The following
-table lists them.
+Views
+-----
 
-==============================  =====================================================
-View                            Content
-==============================  =====================================================
-final/dalkey_ddc.gds            layout of the block with the kit's cells as instances
-final/dalkey_ddc.def            placed and routed database in DEF
-final/dalkey_ddc.v              final Verilog netlist, without fill and tap cells
-final/dalkey_ddc.spef           parasitics extracted from the final layout
-views/dalkey_ddc.lef            LEF abstract: pins on M4 and M5, power pins on M9,
-                                every occupied layer blocked over the die
-views/dalkey_ddc_SS.lib         Liberty timing view at SS (0.63 V, 100 C), func mode
-views/dalkey_ddc_TT.lib         Liberty timing view at TT, func mode
-views/dalkey_ddc_FF.lib         Liberty timing view at FF, func mode
-constraints/func.sdc            functional mode constraints
-constraints/shift.sdc           scan shift constraints
-==============================  =====================================================
+The final stage (``make final``) writes the layout and parasitics of the
+routed block into ``build/dalkey_ddc/final/``, and ``make views``
+writes the abstract, netlist and timing views of that database into
+``build/dalkey_ddc/views/``. The following table lists the views and how
+each is made.
+
+=====================================  ============================================
+View                                   Content and origin
+=====================================  ============================================
+final/dalkey_ddc.gds                   layout with the kit's cells as instances
+final/dalkey_ddc.def                   placed and routed design
+final/dalkey_ddc.spef                  parasitics extracted from the final layout
+views/dalkey_ddc.lef                   LEF abstract by ``write_abstract_lef
+                                       -bloat_occupied_layers``: the pins of
+                                       section `Pins`_, the M9 supply pins and an
+                                       obstruction over the die on every
+                                       occupied layer
+views/dalkey_ddc.v                     netlist without physical-only cells
+                                       (filler, decap and tap cells)
+views/dalkey_ddc_physical.v            netlist with every cell
+views/dalkey_ddc_<corner>.lib          Liberty view of the func mode at SS
+                                       (0.63 V, 100 C), TT (0.70 V, 25 C) or
+                                       FF (0.77 V, 0 C)
+views/dalkey_ddc_<corner>_shift.lib    Liberty view of the shift mode at the
+                                       same corners
+=====================================  ============================================
 
 Each Liberty view is written by ``write_timing_model`` in a session that
-loads only its own corner, from the final netlist, its parasitics and the
-func constraints. The SRAM macros have a typical view only, which the flow
-reads at every corner, so the arcs of the Liberty views that pass through a
-macro are estimates.
+loads only its own corner and reads the final database, the mode's
+constraints with the propagated clock tree, and the SPEF. The constraints'
+driving cell is left out in that session, so that the input arcs hold no
+driver delay and the parent times its own drivers. A view holds setup and
+hold arcs at each input against its clock edges, clock-to-output arcs at
+each output, and the clock insertion of each clock pin. In the func views
+the reset pins have setup arcs against every clock that they reach, and
+test_mode and scan_en have no arcs, since the mode holds them at 0.
+
+V1 wrote the LEF and the three func views from M1's final database, with
+the driving cell still in the session, so its input arcs include the delay
+of a BUFx2_ASAP7_75t_L. No run has yet written the netlists of the views
+folder or the shift views.
+
+Hand-off package
+----------------
+
+``make handoff HANDOFF_RUN=<run>`` builds the views if needed and collects
+the package for chip integration into ``build/dalkey_ddc/handoff/``, from
+the final database and the reports that ``make signoff`` left. It stops
+without a package when an input is missing, older than the final database,
+or changed since the sign-off run read it. The following table gives the
+package.
+
+=============  ==============================================================
+Folder         Content
+=============  ==============================================================
+layout         GDS and DEF
+netlist        both netlists of section `Views`_
+parasitics     SPEF
+views          LEF and the six Liberty views
+constraints    func.sdc, shift.sdc, a copy of each file that they source, and
+               variables.txt, the note of the Tcl variables that they read
+reports        the sign-off summary with each check's status, the own
+               scripts' reports and their summary, the timing session logs of
+               every corner and mode, the power and scan reports
+handoff/       MANIFEST.txt: run, commit, state of the work tree, hash of the
+               final database, sign-off verdict, and the SHA-256 and size of
+               every file of the package
+=============  ==============================================================
+
+The constraints source the sign-off command's ``sdc.tcl``, which gives the
+mean-arrival reference (``at_mean_arrival``). They read one variable,
+``::clock_tree_built``. Set to 1 after the clock tree, it propagates the
+clocks and moves the budgets to the mean arrival. Unset, they time ideal
+clocks, for use before the tree only. No run has yet built the package.
+
+Estimates
+=========
+
+The SRAM macros are the kit's abstract models, whose timing and power views
+are typical only and are read at every corner. The following figures rest on
+those views and are estimates:
+
+- the timing of every path that starts or ends at a macro, which the
+  constraints derate by 10% early and late;
+- the power of 104.1 mW and the macro power in it;
+- the IR drop of section `Power`_, which follows from that power;
+- any arc of the Liberty views whose path passes through a macro. A timing
+  query on the final database of M1 (``report_checks`` through every macro
+  pin, unconstrained paths included) found no path from a data input or to
+  an output through a macro, so the port arcs of the views do not rest on
+  the macro views.

@@ -17,13 +17,13 @@ BUFx2_ASAP7_75t_L in the constraints and every output drives 4 fF.
 ======================  ===  =====  ========  =====  ==========================================
 Port                    Dir  Width  Clock     Side   Function
 ======================  ===  =====  ========  =====  ==========================================
-core_clk                in   1      ..        south  engine clock, 1.0 GHz
+core_clk                in   1      --        south  engine clock, 1.0 GHz
 core_rst_n              in   1      async     south  core reset, active low
-fclk_a                  in   1      ..        west   lane A forwarded clock, 491.52 MHz
+fclk_a                  in   1      --        west   lane A forwarded clock, 491.52 MHz
 lane_a_data             in   6      fclk_a    west   lane A data, both edges
 lane_a_frame            in   1      fclk_a    west   lane A frame bit, both edges
 lane_a_rst_n            in   1      async     west   lane A reset, active low
-fclk_b                  in   1      ..        west   lane B forwarded clock
+fclk_b                  in   1      --        west   lane B forwarded clock
 lane_b_data             in   6      fclk_b    west   lane B data, both edges
 lane_b_frame            in   1      fclk_b    west   lane B frame bit
 lane_b_rst_n            in   1      async     west   lane B reset, active low
@@ -33,7 +33,7 @@ m_axis_a_tready         in   1      core_clk  east   network A sample taken
 m_axis_b_tdata          out  32     core_clk  east   network B sample
 m_axis_b_tvalid         out  1      core_clk  east   network B sample offered
 m_axis_b_tready         in   1      core_clk  east   network B sample taken
-ctl_clk                 in   1      ..        north  register port clock, 100 MHz
+ctl_clk                 in   1      --        north  register port clock, 100 MHz
 ctl_rst_n               in   1      async     north  register port reset, active low
 cfg_req                 in   1      ctl_clk   north  request
 cfg_write               in   1      ctl_clk   north  1 for a write, 0 for a read
@@ -90,24 +90,34 @@ edge of ctl_clk:
    read, ``cfg_rdata`` holds the value from the cycle in which ``cfg_ack``
    rises until the next read is acknowledged. A write has taken effect in the
    register bank before ``cfg_ack`` rises.
-3. The master lowers ``cfg_req``. The block lowers ``cfg_ack``, and the next
-   request may start in the cycle after ``cfg_ack`` is seen low.
+3. The master lowers ``cfg_req``. The block lowers ``cfg_ack`` at the first
+   edge that samples ``cfg_req`` low, and the next request may start in the
+   cycle after ``cfg_ack`` is seen low.
 
-An access takes about six ctl_clk cycles. Input and output delays are 5.0 ns
-against ctl_clk. ``cfg_ack`` and ``cfg_rdata`` are zero after reset.
+The request is taken at the first edge that samples ``cfg_req`` high while
+``cfg_ack`` is low, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are
+captured at that edge. With core_clk at 1.0 GHz, ``cfg_ack`` rises at the
+third ctl_clk edge after the one that takes the request. With core_clk stopped, the request waits,
+``cfg_ack`` low, until the clock runs again (``+test=registers``). Input and
+output delays are 5.0 ns against ctl_clk. ``cfg_ack`` and ``cfg_rdata`` are
+zero after either reset.
 
-A request that is open when ``core_rst_n`` is asserted is held, with
-``cfg_ack`` low, and performed after the core reset ends. A request that is
-open when ``ctl_rst_n`` is asserted is dropped, and the master must raise it
-again after the reset ends.
+The port holds one request at a time, so two requests are never in flight
+and the bank performs them in the master's order. A request is a read or a
+write, never both, and a write leaves ``cfg_rdata`` unchanged. A request that
+is withdrawn before ``cfg_ack`` rises is still performed, and ``cfg_ack`` is
+then high for one cycle. Every request is acknowledged, a write to a
+read-only register or an unmapped address included. No read has a side
+effect.
 
 Register map
 ------------
 
 Addresses are word addresses. An unmapped address reads as zero and ignores
-writes, and bits outside a register's fields read as zero. Registers are
-reset by ``core_rst_n`` alone. The following table lists
-the common registers.
+writes, and bits outside a register's fields read as zero and are ignored on
+a write. The read/write registers and STATUS are reset by ``core_rst_n``
+alone, and the read-only counts of a network also follow its network resets
+(section `Resets`_). The following table lists the common registers.
 
 =======  ===============  ======  ==========  ====================================================
 Addr     Name             Access  Reset       Function
@@ -115,7 +125,7 @@ Addr     Name             Access  Reset       Function
 0x00     ID               RO      0x44444301  block identifier
 0x01     BATCH_THRESHOLD  RW      256         [10:0] backlog fill that makes a waiting network
                                               ready, used as 1 when 0 and as 1024 above 1024
-0x02     SWITCH_COUNT     RO      0           context switches since core reset
+0x02     SWITCH_COUNT     RO      0           context switches since core reset, wrapping
 0x03     SWITCH_TIME_MAX  RO      0           [7:0] longest switch, in cycles from the last
                                               outgoing sample (or from the marker, after
                                               an idle slot) to the first incoming one
@@ -135,19 +145,100 @@ Offset  Name                Access  Reset     Function
 0x4     AGC_TARGET          RW      0x0400    [15:0] TARGET
 0x5     AGC_GAINS           RW      0x0406    [4:0] KA, [12:8] KG
 0x6     STATUS              RW      0         [0] backlog overflow, [1] framing error,
-                                              [31:16] dropped samples, saturating; a write
-                                              of any value clears all
+                                              [31:16] dropped samples, saturating at
+                                              65,535; a write of any value clears all
 0x7     FREQ_CHANGE_SAMPLE  RO      0         sample at which the last frequency write took
                                               effect; set to 0 by a network reset
-0x8     SAMPLE_COUNT        RO      0         samples issued since the network's last reset
-0x9     RESET_SAMPLE_COUNT  RO      0         SAMPLE_COUNT when the last lane reset or
+0x8     SAMPLE_COUNT        RO      0         samples issued since the network's last reset,
+                                              wrapping
+0x9     RESET_SAMPLE_COUNT  RO      0         samples issued before the last lane reset or
                                               decimation change took effect
 0xA     BACKLOG_LEVEL       RO      0         [10:0] samples waiting in the backlog
 ======  ==================  ======  ========  ==================================================
 
-A write to DECIMATION that changes the value resets the network, as a lane
+A write to DECIMATION that changes the field resets the network, as a lane
 reset does for its engine state, but the samples in its backlog are kept and
-are processed from the reset state.
+are processed from the reset state. A change from 2 to 3 or back is a change,
+although both select decimation 8. A write of the value already held does
+nothing.
+
+A read returns the value that the register holds in the core_clk cycle in
+which the access is performed. SAMPLE_COUNT and SWITCH_COUNT count each
+issue or switch one cycle after it, so a read can miss the one of the cycle
+before.
+
+Resets
+======
+
+Each reset may be asserted at any time and is released through a
+synchronizer in each domain that it clears. The following table gives what
+each reset alone clears and keeps. A reset shorter than its minimum has no
+defined effect.
+
+============  ==================================  ==================================  =======
+Reset         Clears                              Keeps                               Minimum
+============  ==================================  ==================================  =======
+core_rst_n    every register to its reset value,  lane capture and deserializer,      30 ns
+              backlogs, engine, context-valid     whose samples are discarded at
+              bits, output buffers with their     the FIFO while the core is in
+              samples, both FIFOs, both ends of   reset
+              the register handshake, so
+              ``cfg_ack`` and ``cfg_rdata`` go
+              to 0
+ctl_rst_n     both ends of the register           every register and all traffic      30 ns
+              handshake, so ``cfg_ack`` and
+              ``cfg_rdata`` go to 0
+lane_a_rst_n  lane A capture, deserializer, FIFO  every register but those named,     10 ns
+              and backlog A with its samples,     STATUS included; the samples of
+              network A's context-valid bit,      network A already issued, which
+              SAMPLE_COUNT and                    leave on the stream; network B
+              FREQ_CHANGE_SAMPLE; loads
+              RESET_SAMPLE_COUNT
+lane_b_rst_n  as lane_a_rst_n for network B       as lane_a_rst_n for network A       10 ns
+============  ==================================  ==================================  =======
+
+While a reset is asserted, no port accepts a transfer from the logic behind
+it:
+
+- core reset: the streams stop as section `Streams`_ gives, ``cfg_ack``
+  stays low, and a request that is open or raised is held and
+  performed on the reset registers after the reset ends. An acknowledge that
+  is high when the reset reaches the ctl end is withdrawn, and a request
+  still raised then is performed again;
+- ctl reset: no request is taken, and a request that was open is dropped
+  without an acknowledge. The core may already have performed it, so a
+  dropped write may have taken effect. A write raised again leaves the same
+  register values, except that a repeated STATUS write also clears the
+  events recorded in between and a repeated NCO_FREQ write sets
+  FREQ_CHANGE_SAMPLE again;
+- lane reset: the lane's samples are discarded, and the network restarts from
+  its reset state with the next sample. A lane reset given while its
+  forwarded clock is stopped clears the core side at once and the lane side
+  at the first edges after the clock restarts.
+
+A request raised in the first ctl_clk cycle after a core or ctl reset ends is
+performed, and the first read after a core reset returns the reset values.
+``+test=resets`` applies each reset alone in traffic, and
+``+test=reset_timing`` applies every reset at its minimum length, alone,
+together and staggered, at offsets across a register transfer and across a
+lane sample.
+
+Back-pressure and overflow
+==========================
+
+A stream held with tready low keeps its sample and its order. Its network's
+output buffer takes the results that follow, and when fewer than 64 places
+are free the network has no work, so its slice ends and the engine serves
+the other network. The held network's lane keeps filling its backlog, which
+holds 1,024 samples and fills from empty in 4.17 us at the full lane rate.
+When the backlog is full, each sample arriving from the lane is
+discarded, the overflow flag is set and the dropped-sample count rises by
+one. The older samples are kept and leave in order once the stream moves.
+The other network loses no sample (``+test=backpressure``). The 2 us
+latency bound holds only without back-pressure.
+
+The lane FIFO of 8 samples fills only while the core is in reset or core_clk
+is stopped. A sample that finds it full is discarded without being counted.
 
 Ordering
 ========
@@ -158,24 +249,32 @@ follows.
 ====================================  ==========================================================
 Requests that meet                    Outcome
 ====================================  ==========================================================
+write of STATUS against an overflow   the event wins: the flag stays set, and the dropped count
+or framing error in the same cycle    restarts at 1 for an overflow in that cycle
+read against a hardware update        the read shows the value before or after the update,
+of a read-only register               depending on the core cycle of the access; the order is
+                                      free
 write of TIMING_INTERVAL, gains or    takes effect at a sample that depends on the traffic;
 AGC target against the engine         the order is free, so a test that needs exact results
                                       writes them while the network's lane is paused and its
                                       backlog is empty
+write of BATCH_THRESHOLD against      used by the scheduler two core_clk cycles after the write;
+the scheduler                         the order against its decisions is free
 write of NCO_FREQ against a switch    takes effect at the sample given in FREQ_CHANGE_SAMPLE
-                                      (specification, section Frequency changes)
-two writes of NCO_FREQ before the     the last one is used, at one sample
-network is restored
+                                      (specification, section Frequency changes); a write of
+                                      the value already held also sets FREQ_CHANGE_SAMPLE
+two writes of NCO_FREQ with no        the last one is used, at one sample
+sample of the network between them
 write of DECIMATION against traffic   the network is reset at the write; samples issued before
                                       it complete with the old state and RESET_SAMPLE_COUNT
                                       holds their number
-write of STATUS against an overflow   the event wins: the flag stays set and the count includes
-or framing error in the same cycle    the event
-back-pressure against a slice end     a network with fewer than 64 free places in its output
-                                      buffer has no work, so its slice ends; if its backlog
-                                      then fills, the newest samples are dropped and counted
+write for one network against the     no effect on the other network
+other network's traffic
+back-pressure against a slice end     the held network's slice ends (section `Back-pressure and
+                                      overflow`_)
 lane reset against its own slice      the slice ends with a switch marker, and the network
                                       restarts from its reset state with the next sample
 lane reset against output in flight   samples already issued complete and leave on the stream
 core reset against an open request    the request is performed after the reset ends
+ctl reset against an open request     the request is dropped; the core may have performed it
 ====================================  ==========================================================

@@ -383,7 +383,19 @@ backlog was not empty then.
 The active network is served for a slice of at most 1,024 cycles. The slice
 ends when the active network has no work or reaches 1,024 cycles, and a switch
 then follows if the other network is ready. If the other network is not ready,
-the active network stays active and a new slice starts. A slice lasts at least
+the active network stays active and a new slice starts.
+
+A slice is counted from the cycle after its switch decision. The decision is
+taken three cycles ahead of cycle 0 of the wavefront, because a backlog read
+takes four cycles to issue a sample. The active network can take a backlog
+read in counted cycles 22 to 1,023, so its samples reach the engine at
+wavefront cycles 24 to 1,025. The decision that ends a full slice is taken in
+the next cycle, when the count reaches 1,024. A full slice therefore issues
+exactly 1,002 samples, and full slices start 1,025 cycles apart. The last
+sample of a full slice comes in cycle 0 of the next switch, as in every switch
+(the switch time counts from the last outgoing sample).
+
+A slice lasts at least
 64 cycles from its switch marker, counting empty slots, so that one switch's
 last save is written before the next switch's first restore is read. When
 neither network has work, the engine clock gate closes once the pipeline has
@@ -493,8 +505,9 @@ Floorplan
 =========
 
 The die is a rectangle 1.5 times as wide as it is tall, with a starting
-utilization of 52% (cells, taps and macros over the core). Data flows from
-west to east. Network A's macros line the north edge and network B's the
+utilization of 52% (cells, taps and macros over the core). The outline was
+sized so at RTL freeze and is now fixed, so that a later netlist change does
+not move it. Data flows from west to east. Network A's macros line the north edge and network B's the
 south edge, mirrored about the horizontal center line.
 
 =====================  ================  ============================  =================
@@ -510,6 +523,25 @@ x 125 to 170 um        register port     Farrow, timing loop, AGC      core_clk 
                        logic, cfg pins                                 pins below
 East, x 170 to 218 um  two 256x64        output logic, stream pins     two 256x64
 =====================  ================  ============================  =================
+
+The following table derives the frozen outline from the netlist at RTL
+freeze (run M1). Taps stand every 25 um in each row, with one at each end.
+The even row count nearest the area is 662, and 660 is the nearest count at
+which a north macro, snapped to the pin tracks, lands flush with the core top.
+
+==================================  ==================
+Quantity                            Value
+==================================  ==================
+Standard cells after scan swap      15,923.6 um2
+Macros (14)                         8,730.1 um2
+Taps (about 8,400)                  245.4 um2
+Core at 52%                         47,883 um2
+Rows of 0.27 um                     660
+Core                                267.30 x 178.20 um
+Core to die margin                  3.24 um (x), 2.16 um (y)
+Die                                 273.78 x 182.52 um
+Die area                            49,970.3 um2
+==================================  ==================
 
 Every macro has its pins on one vertical edge. North-band macros are placed
 MX, with R180 for a facing partner, and south-band macros R0, with MY for a

@@ -72,48 +72,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Taps stand every 25 um in each row, with one at each end
-set tap_area [expr {0.108 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set height [expr {sqrt($core_area / $aspect_ratio)}]
-    set taps [expr {($height / $row_height) * ($aspect_ratio * $height / 25.0 + 2)}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$aspect_ratio * $core_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
 
-# An even row count makes 1.5 times the height a whole number of sites.
 # place_macro snaps a macro to the pin tracks, so a north macro is flush with
-# the core top only for some row counts. The nearest even count for which a
-# trial placement of one north bank lands flush is taken.
-set target_rows [expr {2 * round(sqrt($core_area / $aspect_ratio) / $row_height / 2)}]
+# the core top only for some row counts. A trial placement of one north bank
+# confirms it for the frozen count.
 set trial_macro [$block findInst u_backlog_a.u_bank_0.u_macro]
 set trial_height [expr {double([[$trial_macro getMaster] getHeight]) / $dbu}]
-set rows 0
-foreach offset {0 2 -2 4 -4 6 -6 8 -8} {
-    set trial_rows   [expr {$target_rows + $offset}]
-    set core_height  [expr {$trial_rows * $row_height}]
-    set core_width   [expr {$aspect_ratio * $core_height}]
-    set die_width    [expr {$core_width + 2 * $margin_x}]
-    set die_height   [expr {$core_height + 2 * $margin_y}]
-    initialize_floorplan -site $site \
-        -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-    source $platform/openRoad/make_tracks.tcl
-    $trial_macro setPlacementStatus UNPLACED
-    place_macro -macro_name [$trial_macro getName] \
-        -location [list $margin_x [expr {$margin_y + $core_height - $trial_height}]] -orientation MX
-    set top [[$trial_macro getBBox] yMax]
-    if {$top == round(($margin_y + $core_height) * $dbu)} {
-        set rows $trial_rows
-        break
-    }
-}
-if {$rows == 0} {
-    error "no row count near $target_rows places the north macros flush"
-}
 $trial_macro setPlacementStatus UNPLACED
-puts [format "cells %.1f um2, macros %.1f um2, rows %d (%d from area), core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $rows $target_rows $core_width $core_height $die_width $die_height]
+place_macro -macro_name [$trial_macro getName] \
+    -location [list $margin_x [expr {$margin_y + $core_height - $trial_height}]] -orientation MX
+if {[[$trial_macro getBBox] yMax] != round(($margin_y + $core_height) * $dbu)} {
+    error "$core_rows rows do not place the north macros flush with the core top"
+}
+set rows $core_rows
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+$trial_macro setPlacementStatus UNPLACED
+puts [format "cells %.1f um2, macros %.1f um2, %.2f%% of the core, rows %d, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $start_utilization $rows $core_width $core_height $die_width $die_height]
 
 # =============================================================================
 # Macros

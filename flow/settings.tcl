@@ -70,7 +70,9 @@ set abc_load_ff   3.9
 # Floorplan
 # -----------------------------------------------------------------------------
 
-set utilization   0.52
+# The outline is frozen at RTL freeze. Its derivation from the cell area at
+# 52% starting utilization and 1.5:1 stands in the specification.
+set core_rows     660
 set aspect_ratio  1.5
 set row_height    0.270
 

@@ -49,6 +49,26 @@ def fits(value, bits):
 
 
 # -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+SLICE_CYCLES = 1024
+SWITCH_CYCLES = 24
+DECISION_LEAD = 3
+READ_CYCLES = 4
+
+
+def full_slice_samples():
+    # The count starts after the decision and reads open at the cycle that
+    # lands the first sample at wavefront cycle SWITCH_CYCLES.
+    first_read = SWITCH_CYCLES - READ_CYCLES + DECISION_LEAD - 1
+    return SLICE_CYCLES - first_read
+
+
+def full_slice_period():
+    return SLICE_CYCLES + 1
+
+
+# -----------------------------------------------------------------------------
 # Register settings
 # -----------------------------------------------------------------------------
 DECIMATION_FIELD = {2: 0, 4: 1, 8: 2}

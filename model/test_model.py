@@ -149,3 +149,8 @@ def test_vector_files_are_current():
             assert (make_cases.CASES_DIR / name).read_text() == text, name
     readme = make_cases.CASES_DIR / "README.rst"
     assert readme.read_text() == make_cases.readme_text(summaries, hb1_taps)
+
+
+def test_full_slice_counts():
+    assert model.full_slice_samples() == 1002
+    assert model.full_slice_period() == 1025

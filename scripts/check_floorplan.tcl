@@ -59,9 +59,9 @@ lassign $core core_left core_bottom core_right core_top
 # Utilization and outline
 # =============================================================================
 
-# The core is sized for 52% at the floorplan. Rounding to an even row count
+# The core was sized for 52% at RTL freeze. Rounding to an even row count
 # moves that by less than 0.3 point, and the buffers and upsizing of placement
-# repair add up to 3 points more. Beyond that the die must be sized again.
+# repair add up to 3 points more. Beyond that the frozen outline no longer fits.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -71,6 +71,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [expr {$core_right - $core_left}]] * [um [expr {$core_top - $core_bottom}]]}]
 set percent [expr {100.0 * $used / $core_area}]
 check utilization [expr {$percent >= 51.7 && $percent <= 55.0}] [format "%.2f%% (51.7 to 55.0)" $percent]
+
+# The outline is frozen at RTL freeze and given to chip integration
+set frozen_die  {0.000 0.000 273.780 182.520}
+set frozen_core {3.240 2.160 270.540 180.360}
+set die_um  [lmap value $die {format %.3f [um $value]}]
+set core_um [lmap value $core {format %.3f [um $value]}]
+check outline [expr {$die_um eq $frozen_die && $core_um eq $frozen_core}] \
+    "die {$die_um}, core {$core_um} (die {$frozen_die}, core {$frozen_core})"
 
 lassign $die die_left die_bottom die_right die_top
 set die_aspect  [expr {double($die_right - $die_left) / ($die_top - $die_bottom)}]

@@ -210,12 +210,28 @@ proc open_session {corner mode} {
         }
         read_spef $spef
         sta::redirect_string_begin
-        report_parasitic_annotation
+        report_parasitic_annotation -report_unannotated
         set annotation [sta::redirect_string_end]
         if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
             error "parasitics: cannot read the annotation report of $spef"
         }
-        set parasitics "read from $spef, $unannotated drivers not annotated"
+
+        # The unused upper read bits of the backlog banks drive nets with no
+        # load and no wire, so only a driver with a load is a missing parasitic
+        set loaded 0
+        foreach line [split $annotation "\n"] {
+            if {![regexp {^ (\S+)$} $line -> name]} continue
+            set pin [sta::find_pin $name]
+            set net [expr {$pin eq "NULL" ? {} : [get_nets -quiet -of_objects $pin]}]
+            if {$net eq {} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+                || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+                incr loaded
+            }
+        }
+        if {$loaded > 0} {
+            error "parasitics: $loaded of $unannotated unannotated drivers in $spef have loads"
+        }
+        set parasitics "read from $spef, $unannotated drivers not annotated, none with a load"
     } else {
         # Clock nets route on M4 to M7, so their estimate takes M5 in place of
         # the platform's clock wire, which has 2.7 times its resistance

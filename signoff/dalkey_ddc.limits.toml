@@ -109,3 +109,9 @@ min = 491.0
 [[goal]]
 figure = "bench_worst_latency_ns"
 max = 2000.0
+
+# outline at RTL freeze: 1.5:1 from 52% starting utilization,
+# die 273.78 x 182.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 49971.0

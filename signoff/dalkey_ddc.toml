@@ -84,6 +84,23 @@ stage  = "layout"
 reason = "scan flops and chain stitching are added by the flow after synthesis"
 
 # ------------------------------------------------------------------------------
+# Registers that synthesis merged or removed
+# ------------------------------------------------------------------------------
+# Buses listed whole, because most keep some of their bits
+[[retimed]]
+registers = ["u_sequencer.macro_write_data", "u_sequencer.stage_word", "u_sequencer.stage_valid",
+             "u_sequencer.stage_restore_net", "u_sequencer.switch_restore_net", "u_sequencer.counted_request",
+             "u_engine.*.context_restored", "u_engine.hb2_decimation", "u_engine.hb2_ahead_decimation",
+             "u_engine.u_hb1.delay_sample", "u_engine.u_hb2.delay_decimation", "u_engine.u_hb2.pre_first",
+             "u_engine.u_hb*.g_multiply*.partial_*", "u_engine.u_hb*.pass", "u_engine.u_hb*.pair_base_*",
+             "u_engine.u_farrow.scale_partial_low", "u_engine.u_timing_loop.g_head*.read_replica",
+             "u_engine.u_timing_loop.head_proportional", "u_engine.u_timing_loop.quadrature_pending",
+             "u_engine.u_timing_loop.*_valid", "u_engine.u_timing_loop.*_quadrature",
+             "u_engine.u_agc.g_square*.square_replica", "u_engine.u_agc.read_pointer",
+             "u_engine.u_agc.quadrature_pending", "u_fifo_*.write_pointer", "u_fifo_*.read_pointer"]
+reason = "synthesis merges registers that hold the same value (each unit's copy of the restore word, both networks' context write data, the square and read replicas) and drops constant and unread bits, so 1,880 bits of these buses have no flop of their own in the netlist"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 [power]

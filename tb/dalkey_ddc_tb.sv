@@ -1319,10 +1319,10 @@ module dalkey_ddc_tb;
   // A must still be back within one slice and the switch of being ready.
   localparam int SLICE_CYCLES        = 1024;
   localparam int SLICE_GAP_MARGIN    = 100;
-  // The sequencer counts a slice from the cycle after its switch decision, so
-  // a full slice issues two samples more than 1,024 less the switch time. The
-  // bound accepts those two and no more.
-  localparam int SLICE_SAMPLE_LIMIT  = SLICE_CYCLES - SWITCH_TIME_LIMIT + 2;
+  // A full slice takes backlog reads in its counted cycles 22 to 1,023, so it
+  // issues exactly 1,002 samples while the network keeps its work.
+  localparam int SLICE_FIRST_READ    = 22;
+  localparam int SLICE_SAMPLES       = SLICE_CYCLES - SLICE_FIRST_READ;
   localparam int FULL_SLICE_START    = 800;
   localparam int FULL_SLICE_RELEASE  = 960;
 
@@ -1400,9 +1400,9 @@ module dalkey_ddc_tb;
     if (count_check != count_after) begin
       fail({label, ": SAMPLE_COUNT B moved while A was served"});
     end
-    if (int'(count_after - count_before) > SLICE_SAMPLE_LIMIT) begin
-      fail($sformatf("%s: B issued %0d samples in one slice while A was ready, limit %0d", label,
-                     count_after - count_before, SLICE_SAMPLE_LIMIT));
+    if (int'(count_after - count_before) != SLICE_SAMPLES) begin
+      fail($sformatf("%s: B issued %0d samples in one full slice while A was ready, expected %0d", label,
+                     count_after - count_before, SLICE_SAMPLES));
     end
     if (level == 0) begin
       fail({label, ": backlog B was empty when A came back, so the slice was not cut at its limit"});
