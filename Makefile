@@ -42,7 +42,7 @@ VIEWS_LEF    := $(BUILD)/views/$(DESIGN).lef
 VIEW_CORNERS := SS TT FF
 VIEWS_LIB    := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final gds views handoff signoff \
+.PHONY: synth floorplan pdn place scan cts groute droute eco final gds views handoff readme-picture signoff \
         check-floorplan check-placed ci ci-model ci-function ci-flow clean-flow FORCE
 
 synth:     $(NETLIST)
@@ -188,6 +188,11 @@ $(BUILD)/views/$(DESIGN)_%_shift.lib: $(BUILD)/views/inputs.sha
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/inputs.sha
 	$(call liberty_view,$*,func)
+
+# The README's layout picture, reduced from the final stage's image
+readme-picture:
+	@test -s $(BUILD)/final/$(DESIGN).png || { echo "readme-picture: run make signoff first"; exit 1; }
+	convert $(BUILD)/final/$(DESIGN).png -resize 900x -colors 64 -strip PNG8:doc/layout_routed.png
 
 # The package for chip integration, from the views and the reports that make
 # signoff left in $(BUILD)/checks and build/signoff

@@ -352,10 +352,14 @@ each output, and the clock insertion of each clock pin. In the func views
 the reset pins have setup arcs against every clock that they reach, and
 test_mode and scan_en have no arcs, since the mode holds them at 0.
 
-V1 wrote the LEF and the three func views from M1's final database, with
-the driving cell still in the session, so its input arcs include the delay
-of a BUFx2_ASAP7_75t_L. No run has yet written the netlists of the views
-folder or the shift views.
+In the shift views the root clock gates are timed as open. OpenSTA passes
+no clock edge through an ICG whose SE pin is held at 1, which would leave
+every core_clk scan port without an arc, so the shift session holds SE at 0
+with the enable free, which times the same clock arc through the gate.
+
+Run H1 wrote every view from a copy of M1's build. Its func views replace
+those of V1, which were written with the driving cell in the session, so
+that their input arcs held the delay of a BUFx2_ASAP7_75t_L.
 
 Hand-off package
 ----------------
@@ -388,7 +392,9 @@ The constraints source the sign-off command's ``sdc.tcl``, which gives the
 mean-arrival reference (``at_mean_arrival``). They read one variable,
 ``::clock_tree_built``. Set to 1 after the clock tree, it propagates the
 clocks and moves the budgets to the mean arrival. Unset, they time ideal
-clocks, for use before the tree only. No run has yet built the package.
+clocks, for use before the tree only. H1 built the package from the copy
+of M1's build (53 files, 632 MB) in 13 min 30 s, most of it in the six
+Liberty sessions.
 
 Estimates
 =========

@@ -39,5 +39,14 @@ read_sdc constraints/$mode.sdc
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every core_clk scan port of the shift view without an arc. SE
+# at 0 with a free enable times the same CLK to GCLK arc.
+if {$mode eq "shift"} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+    puts "shift: [llength $gates] clock gates timed as open"
+}
+
 write_timing_model -library_name $name $out_dir/$name.lib
 puts "wrote $out_dir/$name.lib"

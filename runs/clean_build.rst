@@ -58,7 +58,7 @@ and FF. Its verdict, from runs/excerpts/m1_signoff_summary.txt:
 The lock check found nothing to compare because the clone stood outside the
 project's work folder; W3 ran it on the same locked limits and it passed. The
 figures that record wrote equal those of W2 in runs/signoff.csv, so the file
-did not change. rtl is the tool item of signoff/pending, with the same 2,144
+did not change. rtl was then the pending tool item, with the same 2,144
 registers and 256 macro inputs as W2 and W3.
 
 The own scripts ran beside the sign-off command (run C22), and every one
@@ -104,7 +104,7 @@ W2's figures, which W3 reproduces.
 Sign-off rtl check, runs R5 and R6
 ==================================
 
-Runs R1 to R4 (runs/layout_second_pass.rst) showed that the rtl check fails
+Runs R1 to R4 (record "Second pass") showed that the rtl check fails
 on scan-stitched netlists and passes on the same netlist with every SI pin
 moved back to its flop's D. R5 and R6 ask whether the case analysis of
 ``scan_en`` has a part in it. Both edit a copy of E2's final database and run
@@ -161,8 +161,8 @@ registers without a partner, 1,880 have no flop of that name in the
 synthesized netlist either (synthesis merged or removed them); the other 44
 are the HB3 select replicas, which both netlists name. The check pairs such
 registers in the netlists whose SI pins sit on D (R1, R3, R6) and not in the
-stitched ones (R2, R4, R5, W0 to W3). The item stays open in signoff/pending
-as a tool item.
+stitched ones (R2, R4, R5, W0 to W3). The item stayed open as a tool item
+until run R8 of the closure record listed the merged registers.
 
 The scan-flop structure was also compared between the 2,122 failing scan
 flops of W3 and the 16,034 passing ones, from E2's final netlist: every SE pin

@@ -8,7 +8,7 @@ Scope
 =====
 
 This record covers the runs that followed the first pass L1 and the sign-off
-run W0 (runs/layout_first_pass.rst): the grid's via stacks, the SRAM clock
+run W0 (record "Run L1"): the grid's via stacks, the SRAM clock
 taps, the clock leaf buffers of the Vt swap, and the sign-off rtl check on
 scan-stitched netlists. Each run below names its commit. A commit with a plus
 sign is that commit's work tree with flow edits that the next commit holds.
@@ -50,7 +50,7 @@ Peak memory, iterations 0, 1   43.9 GB     41.2 GB
 =============================  ==========  ==========
 
 L1's figures after iteration 1 are from its full route at 8 threads, stopped
-during iteration 3 (runs/layout_first_pass.rst). X1 was stopped during iteration 2
+during iteration 3 (record "Run L1"). X1 was stopped during iteration 2
 to free its memory for the next run, so it has no routed database.
 
 Run D1: the deck on the placed design with the new grid
@@ -144,12 +144,12 @@ rtl check on the placed netlist passed. Four runs of
 ====  ==========================================================  ====================================
 Run   Database                                                    Result
 ====  ==========================================================  ====================================
-R1    placed database of build G1 (7eb3a8f's synthesis)            PASS, 6 of 6 items, 300 s
-R2    scan database of L1                                          FAIL, 2,112 of 19,445 registers;
+R1    placed database of build G1 (7eb3a8f's synthesis)           PASS, 6 of 6 items, 300 s
+R2    scan database of L1                                         FAIL, 2,112 of 19,445 registers;
                                                                   1,922 RTL registers and 42 replica
                                                                   flops without a partner
 R3    R2's database with every SI pin moved back to its flop's D  PASS, 6 of 6 items, 302 s
-R4    final database of L1 (W0's)                                  FAIL, as W0
+R4    final database of L1 (W0's)                                 FAIL, as W0
 ====  ==========================================================  ====================================
 
 R2 and R3 differ only in the SI pins, and the check compares with
@@ -157,7 +157,7 @@ R2 and R3 differ only in the SI pins, and the check compares with
 stage connects every SE pin to scan_en, and check_floorplan.tcl traces each
 one back to the port through buffers alone (rule scan_flops). The check's
 result therefore turns on connections that its own case analysis makes
-irrelevant. This is kept open in signoff/pending as a tool item. In its
+irrelevant. This was kept open as a tool item of the sign-off configuration. In its
 place stand equiv of the final netlist against the synthesized one, which the
 whole sign-off run proves register by register, and the rtl proof of the
 placed netlist, whose logic is the synthesized netlist's with SI on D (R1).

@@ -48,7 +48,7 @@ A commit with a plus sign means the run used that commit's work tree with
 flow edits that a later commit added. The record of the run names them.
 
 From L1 on, hold is at FF with routed parasitics, and DRC is the router's
-marker count. runs/layout_first_pass.rst is the record of L1.
+marker count. record "Run L1" is the record of L1.
 
 The function runs of the sign-off command are listed below. F1 to F3 ran
 ``signoff run --only lock,design,bench`` (F2 also coverage and mutants).
@@ -69,6 +69,13 @@ F6    6902ad9     bench 16 of 16; coverage 99.38% lines, 99.36% branches;
 F7    41785af     bench 16 of 16; coverage 99.40% lines, 99.36% branches;
                   mutants 29 of 30 overall, 20 of 20 control (the
                   sequencer's B slice-end term is now caught)
+SL1   a10b5b6     bench 16 of 16 with the full slice of B checked for
+                  exactly 1,002 samples; an RTL copy whose slice count
+                  starts at 1 fails with 1,001
+AG1   a10b5b6     ``scripts/agc_mutant_equiv.sh``: the AGC survivor is
+                  proved equal to the design at every port and in the
+                  saved context word (induction at depth 3, 62 s); two
+                  mutations that change behaviour fail
 ====  ==========  =========================================================
 
 The trial runs of the sign-off command on a database before routing are
@@ -92,20 +99,59 @@ T2    c8188e3     ``--only crossings`` on the same database with the
                   entries renamed and the shift-mode entry removed: 8 of 8
 ====  ==========  =========================================================
 
+The runs below read the final database of M1 and settled the items left
+open after it (the closure record).
+
+====  ==========  =========================================================
+Run   Commit      Result
+====  ==========  =========================================================
+R7    49c5c0f+    ``--only rtl`` with every bus of the points list that has
+                  an unpartnered RTL bit under ``[[retimed]]``: pass, 92
+                  compare points on random runs
+R8    49c5c0f+    ``--only rtl`` with the buses from which synthesis merged
+                  or removed 1,880 bits under ``[[retimed]]``: pass, 18,938
+                  of 18,938 registers and 1,174 of 1,174 macro inputs
+                  proved; the list went into the configuration
+Q1    49c5c0f     gate-level replay of the final netlist against the RTL
+                  at the points of the rtl check, 13 testbench runs: no
+                  differing cycle
+PX1   49c5c0f     the 64 unannotated drivers of the final SPEF are the
+                  unused upper read bits of the backlog macros, nets with
+                  no load and no wire
+OL1   a10b5b6     floorplan, pdn and place stages with the frozen outline
+                  on M1's netlist: placed reports byte-identical to M1's,
+                  every non-tap instance in place; the outline rule fails
+                  on a die widened by 0.54 um
+DS1   49c5c0f     ``--only drc --seed 2``: 107 windows, pass, no judged
+                  marker (1,406 s)
+DS2   49c5c0f     ``--only drc --seed 3``: as DS1 (1,427 s)
+DS3   49c5c0f     ``--only drc --seed 4``: as DS1 (1,302 s)
+DS4   49c5c0f     ``--only drc --seed 5``: as DS1 (1,331 s); M1 and DS1 to DS4
+                  together covered 309 of the 532 windows
+H1    a10b5b6+    ``make handoff`` on a copy of M1's build, with the
+                  shift-mode clock-gate setting of flow/liberty.tcl: every
+                  view written in 13 min 27 s, then the assembly stopped on
+                  "changed since sign-off: tb/dalkey_ddc_tb.sv", since M1's
+                  sign-off read the earlier testbench; with that file
+                  restored in the copy, 53 files (632 MB) in 3 s
+====  ==========  =========================================================
+
 The whole runs of the sign-off command are listed below.
 
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+N1    a10b5b6     ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
+                  clean checkout beside the locked limits: RESULT_N1
 M1    49c5c0f     ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
                   clean checkout into an empty build folder, every stage
                   rebuilt: SIGNOFF OPEN, 26 checks pass, rtl open as a tool
                   item, lock N/A outside the work folder, record wrote its
-                  19 figures (unchanged) (runs/clean_build.rst)
+                  19 figures (unchanged) (record "Clean build")
 W3    49c5c0f     the sign-off command of ``make signoff`` on the final
                   database and GDS of E2, without the own scripts: SIGNOFF
                   OPEN, 28 checks pass, rtl open as a tool item, 5 N/A
-                  (runs/clean_build.rst)
+                  (record "Clean build")
 W2    987e105     the same command on the final database and GDS of E2:
                   SIGNOFF OPEN, 27 checks pass (clocks 28 of 28, slack,
                   electrical, routing, drc, lvs, ir, power, macros, goals,
@@ -118,12 +164,12 @@ W1    eca9a7b     ``signoff run signoff/dalkey_ddc.toml -j 10 --record`` on
                   (tool item) and clocks (slew 78.6 ps at TT on 10 pins)
                   are open; routing, drc, lvs, slack, electrical and record
                   fail only on pending rows under which nothing failed any
-                  more (runs/layout_second_pass.rst)
+                  more (record "Second pass")
 W0    e77b1c0     every check on the final database and GDS of L1, from a
                   copy of the configuration of c8188e3 pointed at the
                   scratch build: SIGNOFF FAIL, 21 checks pass, 5 are
                   N/A, and rtl, routing, drc, lvs, slack, clocks,
-                  electrical and record fail (runs/layout_first_pass.rst)
+                  electrical and record fail (record "Run L1")
 ====  ==========  =========================================================
 
 The runs of the project's own sign-off scripts are listed below.
@@ -201,7 +247,7 @@ C21   987e105     ``make -k own-checks THREADS=8`` on the final database of
                   +71.4 ps), idle ratio (11.44% at SS, 8.32% at TT), Vt
                   mix (5.4% SLVT) and floorplan and scan (53 of 53) pass
 C22   49c5c0f     the own scripts of M1, beside its sign-off command: all
-                  pass with C21's figures (runs/clean_build.rst)
+                  pass with C21's figures (record "Clean build")
 ====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
@@ -221,37 +267,40 @@ c8188e3 with the testbench change of the next commit.
 Records
 =======
 
-=====================================  ===================================================
-Record                                 Runs
-=====================================  ===================================================
-placement_first_netlist.rst            P1 to P5, first full-size netlist, HB1_TAPS 23
-placement_replicated.rst               P6 to P8, replicated controls, registered
-                                       scheduler, HB1_TAPS 15
-placement_chunked.rst                  P9 to P11, multipliers in short chunks
-layout_first_pass.rst                  P12, L1 and W0, first pass from placement to
-                                       GDS and the first whole sign-off run
-layout_second_pass.rst                 X1, D1, D2, CT1, R1 to R4, G1, E0, L2 and W1:
-                                       grid, SRAM taps, rtl check, second pass
-clean_build.rst                        M1, C22, V1, W3, R5 and R6: make signoff from a
-                                       clean checkout, rtl check on the final netlist
-=====================================  ===================================================
+=========================================  =============================================
+Record                                     Runs
+=========================================  =============================================
+Runs P1 to P5: placement of the first      P1 to P5, first full-size netlist, HB1_TAPS 23
+full-size netlist
+Runs P6 to P8: replicated controls and a   P6 to P8, replicated controls, registered
+second repair                              scheduler, HB1_TAPS 15
+Runs P9 to P11: multipliers in short       P9 to P11, multipliers in short chunks
+chunks
+Run L1: first pass from placement to GDS   P12, L1 and W0, first pass from placement to
+                                           GDS and the first whole sign-off run
+Second pass                                X1, D1, D2, CT1, R1 to R4, G1, E0, L2 and W1:
+                                           grid, SRAM taps, rtl check, second pass
+Clean build                                M1, C22, V1, W3, R5 and R6: make signoff from
+                                           a clean checkout, rtl check on the final
+                                           netlist
+Closure                                    R7, R8, Q1, PX1, OL1, SL1, AG1, DS1 to DS4, N1:
+                                           rtl check, parasitics, frozen outline, weak
+                                           checks, clean build of the closure
+=========================================  =============================================
 
 Surviving mutants
 =================
 
 Run F6 left two survivors, both above the bars. The AGC survivor
 (``agc.sv``, ``in_valid`` inverted in ``in_valid || quadrature_pending``,
-survivor 8 in F6 and 7 in F7) changes no port: it differs from the design
-only in cycles where ``quadrature_pending`` is low, and every use of the
-affected valid bits is ANDed with the pipelined quadrature flag, which is low
-in exactly those cycles. No test can catch it, and it stays listed.
+survivor 8 in F6 and 7 in F7) changes no port and no saved context. Run AG1
+proves it: the mutant equals the design at every output of ``agc`` for every
+input sequence from a common start state. No test can catch it, and it stays
+listed.
 
 The sequencer survivor of F6 (``context_sequencer.sv``, the network B term of
-the slice-end request) shows only when network B is served for a full
-1,024-cycle slice while A is ready. The backpressure run now does that and
-checks that B issues at most 1,002 samples in the slice. F7 confirms the
-catch: 20 of 20 control mutants. Note that the limit of 1,002 is the RTL's
-own count: the specification's 1,024-cycle slice with the first sample at
-cycle 24 gives 1,000 if the slice is counted from its marker, and the RTL
-counts 1,025 cycles from marker to marker. Where a slice is counted from is
-not yet settled in the specification, so this check is listed as weak.
+the slice-end request) shows only when network B is served for a full slice
+while A is ready. The backpressure run does that, and since SL1 it checks that
+B issues exactly the 1,002 samples of a full slice as the specification now
+counts it, from the cycle after the switch decision. F7 confirmed the catch
+with the earlier bound of at most 1,002 samples (20 of 20 control mutants).
