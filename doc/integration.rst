@@ -4,10 +4,6 @@ Dalkey-DDC receive channelizer: integration notes
 
 .. sectnum::
 
-.. contents::
-   :local:
-   :depth: 1
-
 Block
 =====
 
@@ -17,12 +13,15 @@ lane pins on the west edge, its stream pins on the east edge facing the
 sample consumers, its register port on the north edge, and core_clk, core
 reset and the test pins on the south edge. Signals are routed on M2 to M7,
 and the supply uses M8 and M9. The LEF blocks every layer that holds a shape
-over the whole die, M1 to M9 included, so chip wiring meets the block at its
-pins only and cannot cross it.
+over the whole die, M1 to M9 included, and chip wiring meets the block at its
+pins only and cannot cross it. The views describe the block in R0, in which
+the pin sides above hold. The die is 5,070 sites of 0.054 um wide and 676 rows
+of 0.27 um tall, and its origin must sit on both grids to keep the pins on
+the M4 and M5 tracks.
 
 Figures in this document come from run M1 (``make signoff`` from a clean
-checkout of 49c5c0f), its own scripts (run C22) and the views written from
-its final database (run V1). Figures that rest on the typical-only SRAM
+checkout of 49c5c0f) and the project's check scripts on its database (run
+C22). The views are those of run H1, written from a copy of the M1 build. Figures that rest on the typical-only SRAM
 views are marked as estimates and listed in section `Estimates`_.
 
 Pins
@@ -128,7 +127,8 @@ ctl_clk    10.0 ns     10.0 ns     300 / 10    115.4 / 87.6 / 72.8
 
 fclk_a and fclk_b are forwarded by the PHY with their lanes, and both edges
 carry data, so the chip must route each lane's data and frame pins as one
-group with its clock. The block's own trees were measured in C22 at SS:
+group with its clock. The constraints assume a 50% duty cycle on every
+clock. The block's trees were measured in C22 at SS:
 core_clk insertion 312.8 ps and skew 61.9 ps, fclk_a insertion 109.4 ps
 with a spread of 9.8 ps at the capture flops, and fclk_b 102.4 ps with
 7.9 ps.
@@ -145,17 +145,17 @@ Resets
 Each domain has its own active-low reset pin. A reset may be asserted at any
 time, and it is released inside the block through a two-stage synchronizer
 and one more register, so the chip need not synchronize it. The following
-table gives the minimum lengths. What each reset clears is given in the
-interface specification, section Resets.
+table gives the domains that each reset reaches. What each reset clears and
+its minimum length are given in the interface specification, section Resets.
 
-============  ==================================  ========
-Pin           Synchronized into                   Minimum
-============  ==================================  ========
-core_rst_n    core_clk, ctl_clk, fclk_a, fclk_b   30 ns
-ctl_rst_n     ctl_clk, core_clk                   30 ns
-lane_a_rst_n  fclk_a, core_clk                    10 ns
-lane_b_rst_n  fclk_b, core_clk                    10 ns
-============  ==================================  ========
+============  ==================================
+Pin           Synchronized into
+============  ==================================
+core_rst_n    core_clk, ctl_clk, fclk_a, fclk_b
+ctl_rst_n     ctl_clk, core_clk
+lane_a_rst_n  fclk_a, core_clk
+lane_b_rst_n  fclk_b, core_clk
+============  ==================================
 
 The path from each reset pin to its synchronizers is bounded by
 ``set_max_delay 1000 -ignore_clock_latency`` without a hold check. M1 met it
@@ -165,8 +165,10 @@ held high.
 Port budgets
 ============
 
-Every input is driven by a BUFx2_ASAP7_75t_L in the constraints, clocks
-included, and every output drives 4.0 fF, in both modes. The lane budgets
+Each input is driven by a BUFx2_ASAP7_75t_L in the constraints, clocks
+included, and each output drives 4.0 fF, in both modes. A chip that drives a
+pin more weakly or loads an output more heavily must time those pins with the
+Liberty views. The lane budgets
 count from the forwarded clock at its pin. Every other budget counts from
 the mean arrival of its clock at the block's registers (section `Clocks`_),
 so the chip's clock at its own flops on these paths must be balanced to that
@@ -244,7 +246,7 @@ derates 0.95 early and 1.05 late on cells and nets   yes     yes
 derates 0.90 early and 1.10 late on the SRAM macros  yes     yes
 ===================================================  ======  ======
 
-In M1 every port budget was met at every corner in both modes. The least
+In M1 the port budgets were met at SS, TT and FF in both modes. The least
 output slack in the functional mode was +185.8 ps for setup at SS
 (m_axis_b_tvalid) and +51.7 ps for hold at FF (scan_out[4]). The least lane
 margin was +71.4 ps, for lane_b setup at the rising edge at SS (C22).
@@ -270,19 +272,22 @@ VDD    4.31       0.68%    backlog B bank 1, (39.17, 23.33) um
 VSS    4.44       0.70%    backlog B bank 3, (60.89, 22.94) um
 =====  =========  =======  ==================================
 
-The analysis held every one of the 37 pin shapes of each net on M9 at an
-ideal supply along its whole length, since the configuration names no other
-sources. The chip's own grid must therefore bring the supply to every strap,
-and its drop to the straps adds to the block's. The block takes a share of
-2% by its limit, of which it used 0.70% in M1. A chip that feeds fewer
-points of the straps adds drop inside the block that these figures do not
-include.
+The analysis held each of the 37 pin shapes of each net on M9 at an ideal
+supply along its whole length, because the configuration names no other
+sources. The chip grid must therefore bring the supply to every strap, and
+its drop up to the straps adds to the block's. The block limit of 2% covers
+the drop inside the block only, from the M9 straps to the cells, and M1 used
+0.70% of it. A chip that feeds fewer points of the straps adds drop inside
+the block that these figures do not include. At 104.1 mW and 0.63 V the
+block draws about 165 mA (an estimate, as the power is).
 
 The 104.1 mW is an estimate. It holds 74.2 mW of macro power, taken as
 3 mW for each 256x32 macro and 5 mW for each 256x64 and 64x256 macro over
-the typical Liberty power. The standard cells drew 34.0 mW on the same
-workload at SS, and 3.89 mW in standby (both lanes stopped, core_clk
-running), an idle ratio of 11.44% against the limit of 15% (C22).
+the typical Liberty power, and 29.9 mW of standard-cell power. The idle-power
+script times the workload testbench run over its own window and gave
+34.0 mW of standard-cell power at full load and 3.89 mW in standby (both
+lanes stopped, core_clk running), an idle ratio of 11.44% against the limit
+of 15% (C22).
 
 Scan
 ====
@@ -290,12 +295,12 @@ Scan
 The block has 11 scan chains on scan_in[10:0] and scan_out[10:0]. test_mode
 replaces every reset synchronizer output by its pin, and scan_en selects the
 scan input of every scan flop and opens every clock gate. Both must be held
-at 0 in function. Only the shift is timed. No mode times test_mode at 1 with
-scan_en at 0, so a capture cycle has no timing of its own.
+at 0 in functional mode. Only the shift is timed. No mode times test_mode at
+1 with scan_en at 0, and the capture cycle is therefore untimed.
 
 The following table gives the chains of M1 (scan stage chain list, checked by
-the scan shift simulation of C22). Every scan flop feeds the next through its
-inverting output, so a chain with an odd number of flops inverts the data
+the scan shift simulation of C22). Each scan flop feeds the next through its
+inverting output, and a chain with an odd number of flops inverts the data
 that passes through it.
 
 =======  =========  =====================================  =========
@@ -388,8 +393,11 @@ handoff/       MANIFEST.txt: run, commit, state of the work tree, hash of the
                every file of the package
 =============  ==============================================================
 
-The constraints source the sign-off command's ``sdc.tcl``, which gives the
-mean-arrival reference (``at_mean_arrival``). They read one variable,
+The constraints source the sign-off command's ``sdc.tcl`` by its absolute
+path, ``/opt/signoff/sdc.tcl``, for the mean-arrival reference
+(``at_mean_arrival``). The package holds a copy in its constraints folder,
+and the ``source`` line must point to that copy where the command is not
+installed. They read one variable,
 ``::clock_tree_built``. Set to 1 after the clock tree, it propagates the
 clocks and moves the budgets to the mean arrival. Unset, they time ideal
 clocks, for use before the tree only. H1 built the package from the copy

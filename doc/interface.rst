@@ -4,26 +4,22 @@ Dalkey-DDC receive channelizer: interface specification
 
 .. sectnum::
 
-.. contents::
-   :local:
-   :depth: 1
-
 Ports
 =====
 
-The block has the following ports. Every input is driven through a
-BUFx2_ASAP7_75t_L in the constraints and every output drives 4 fF.
+The block has the following ports. Their budgets in each mode are given in
+the integration notes, section Port budgets.
 
 ======================  ===  =====  ========  =====  ==========================================
 Port                    Dir  Width  Clock     Side   Function
 ======================  ===  =====  ========  =====  ==========================================
-core_clk                in   1      --        south  engine clock, 1.0 GHz
+core_clk                in   1      n/a       south  engine clock, 1.0 GHz
 core_rst_n              in   1      async     south  core reset, active low
-fclk_a                  in   1      --        west   lane A forwarded clock, 491.52 MHz
+fclk_a                  in   1      n/a       west   lane A forwarded clock, 491.52 MHz
 lane_a_data             in   6      fclk_a    west   lane A data, both edges
 lane_a_frame            in   1      fclk_a    west   lane A frame bit, both edges
 lane_a_rst_n            in   1      async     west   lane A reset, active low
-fclk_b                  in   1      --        west   lane B forwarded clock
+fclk_b                  in   1      n/a       west   lane B forwarded clock
 lane_b_data             in   6      fclk_b    west   lane B data, both edges
 lane_b_frame            in   1      fclk_b    west   lane B frame bit
 lane_b_rst_n            in   1      async     west   lane B reset, active low
@@ -33,7 +29,7 @@ m_axis_a_tready         in   1      core_clk  east   network A sample taken
 m_axis_b_tdata          out  32     core_clk  east   network B sample
 m_axis_b_tvalid         out  1      core_clk  east   network B sample offered
 m_axis_b_tready         in   1      core_clk  east   network B sample taken
-ctl_clk                 in   1      --        north  register port clock, 100 MHz
+ctl_clk                 in   1      n/a       north  register port clock, 100 MHz
 ctl_rst_n               in   1      async     north  register port reset, active low
 cfg_req                 in   1      ctl_clk   north  request
 cfg_write               in   1      ctl_clk   north  1 for a write, 0 for a read
@@ -41,8 +37,8 @@ cfg_addr                in   8      ctl_clk   north  register address
 cfg_wdata               in   32     ctl_clk   north  write data
 cfg_ack                 out  1      ctl_clk   north  acknowledge
 cfg_rdata               out  32     ctl_clk   north  read data
-test_mode               in   1      static    south  test mode, 0 in function
-scan_en                 in   1      static    south  scan shift enable, 0 in function
+test_mode               in   1      static    south  test mode, 0 in functional mode
+scan_en                 in   1      static    south  scan shift enable, 0 in functional mode
 scan_in                 in   11     each      south  scan chain inputs
 scan_out                out  11     each      south  scan chain outputs, low until stitched
 ======================  ===  =====  ========  =====  ==========================================
@@ -67,8 +63,7 @@ Streams
 Each network's stream is an AXI4-Stream master without TLAST, TKEEP or
 TUSER. A sample is offered with tvalid high and stays unchanged until it is
 taken in a cycle with tready high. Samples leave in the order in which the
-network's input samples arrived. Input and output delays are 450 ps against
-core_clk. Because the reset is synchronized, tvalid falls within three
+network's input samples arrived. Because the reset is synchronized, tvalid falls within three
 core_clk cycles of the assertion of ``core_rst_n`` and stays low until the reset
 has ended, and a sample offered before that may still be taken. From power-up
 until ``core_rst_n`` has been asserted for three cycles, tvalid and tdata hold
@@ -98,13 +93,12 @@ The request is taken at the first edge that samples ``cfg_req`` high while
 ``cfg_ack`` is low, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are
 captured at that edge. With core_clk at 1.0 GHz, ``cfg_ack`` rises at the
 third ctl_clk edge after the one that takes the request. With core_clk stopped, the request waits,
-``cfg_ack`` low, until the clock runs again (``+test=registers``). Input and
-output delays are 5.0 ns against ctl_clk. ``cfg_ack`` and ``cfg_rdata`` are
-zero after either reset.
+``cfg_ack`` low, until the clock runs again (``+test=registers``).
+``cfg_ack`` and ``cfg_rdata`` are zero after either reset.
 
-The port holds one request at a time, so two requests are never in flight
-and the bank performs them in the master's order. A request is a read or a
-write, never both, and a write leaves ``cfg_rdata`` unchanged. A request that
+The port holds one request at a time, and the bank performs requests in the
+order in which the master issues them. A request is either a read or a
+write, and a write leaves ``cfg_rdata`` unchanged. A request that
 is withdrawn before ``cfg_ack`` rises is still performed, and ``cfg_ack`` is
 then high for one cycle. Every request is acknowledged, a write to a
 read-only register or an unmapped address included. No read has a side
@@ -115,9 +109,11 @@ Register map
 
 Addresses are word addresses. An unmapped address reads as zero and ignores
 writes, and bits outside a register's fields read as zero and are ignored on
-a write. The read/write registers and STATUS are reset by ``core_rst_n``
-alone, and the read-only counts of a network also follow its network resets
-(section `Resets`_). The following table lists the common registers.
+a write. Access RO is read-only, RW read and write, and WC read-only with
+any write clearing every field. The read/write registers and STATUS are reset
+by ``core_rst_n`` alone, and the read-only counts of a network also follow its
+network resets (section `Resets`_). The following table lists the common
+registers.
 
 =======  ===============  ======  ==========  ====================================================
 Addr     Name             Access  Reset       Function
@@ -144,9 +140,9 @@ Offset  Name                Access  Reset     Function
 0x3     TIMING_GAINS        RW      0x100A    [4:0] KP, [12:8] KI
 0x4     AGC_TARGET          RW      0x0400    [15:0] TARGET
 0x5     AGC_GAINS           RW      0x0406    [4:0] KA, [12:8] KG
-0x6     STATUS              RW      0         [0] backlog overflow, [1] framing error,
+0x6     STATUS              WC      0         [0] backlog overflow, [1] framing error,
                                               [31:16] dropped samples, saturating at
-                                              65,535; a write of any value clears all
+                                              65,535
 0x7     FREQ_CHANGE_SAMPLE  RO      0         sample at which the last frequency write took
                                               effect; set to 0 by a network reset
 0x8     SAMPLE_COUNT        RO      0         samples issued since the network's last reset,
@@ -276,5 +272,6 @@ lane reset against its own slice      the slice ends with a switch marker, and t
                                       restarts from its reset state with the next sample
 lane reset against output in flight   samples already issued complete and leave on the stream
 core reset against an open request    the request is performed after the reset ends
-ctl reset against an open request     the request is dropped; the core may have performed it
+ctl reset against an open request     the request is dropped, and the core may already have
+                                      performed it
 ====================================  ==========================================================

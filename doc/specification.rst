@@ -4,10 +4,6 @@ Dalkey-DDC receive channelizer: specification
 
 .. sectnum::
 
-.. contents::
-   :local:
-   :depth: 1
-
 Design
 ======
 
@@ -23,7 +19,9 @@ port through two 256x64 output buffers. A request/acknowledge register port
 configures the block.
 
 The block is one flat level named ``dalkey_ddc`` in ASAP7, clocked at 1.0 GHz,
-with about 50,000 placed instances and 14 SRAM macros. Both lanes at full rate
+with 14 SRAM macros. The plan estimated about 50,000 placed instances, and the
+routed database holds about 122,000 standard cells, most of them in the
+halfband delay lines and the pipelined multipliers. Both lanes at full rate
 load the engine to 49%.
 
 The following table lists the units in data-flow order.
@@ -71,8 +69,9 @@ Modes
 
 There are two modes, ``func`` and ``shift``. In ``func`` the inputs
 ``test_mode`` and ``scan_en`` are held at 0. In ``shift`` both are held at 1,
-each of the four clocks is defined on its own port at 10.0 ns, and only the
-scan paths are timed.
+the reset pins are held high, and each of the four clocks is defined on its
+own port at 10.0 ns. Every port is then timed at 40% of its clock period, and
+the clock-domain crossings keep their functional bound.
 
 Resets
 ------
@@ -128,7 +127,8 @@ network's stream, whatever the other network does.
 Notation
 --------
 
-All values are two's complement integers unless marked unsigned.
+All values are two's complement integers unless marked unsigned. The
+following table gives the notation.
 
 ==================  ======================================================
 Expression          Meaning
@@ -195,9 +195,11 @@ output is made on every odd input, so output m is made at input k = 2m+1:
 ``y[m] = sat_16(rnd_17(sum over j of h[j] * x[2m+1-j]))``
 
 The filter lengths are set by parameter. HB1_TAPS may be 15 to 31. It was
-planned at 23 and is set to 15, the value nearest the planned size, after the
-first synthesis (run record of the first netlist). Throughput does not depend
-on it.
+planned at 23 and set to 15, the shortest accepted length, after the first
+synthesis came out at about twice the planned size (run record "Run P1 to P5:
+placement of the first full-size netlist"). Throughput does not depend on it.
+The following table gives the length, input rate and multipliers of each
+filter.
 
 =======  ==========================  ====================  ===================
 Filter   Taps                        Input rate            Multipliers
@@ -209,7 +211,8 @@ HB3      47                          up to 1 per 4 cycles  3 per channel
 
 A network's decimation selects the filters in use. A filter out of use keeps
 its reset state. The decimation is a property of the network and is set by
-its DECIMATION register (interface specification, section Register map).
+its DECIMATION register (interface specification, section Register map). The
+following table gives the filters in use for each decimation.
 
 ===========  =============  =============================
 Decimation   Field value    Filters
@@ -314,7 +317,8 @@ Lane capture
 
 A sample is sent over four consecutive edges of the forwarded clock, starting
 with a rising edge. The frame bit is high on the first edge of a sample and
-low on the other three.
+low on the other three. The following table gives the bits carried on each
+edge.
 
 =====  =======  ===============  =====
 Edge   Clock    lane_x_data      frame
@@ -380,20 +384,18 @@ waiting time has reached 512 cycles. The waiting time counts from the first
 sample written while the network is not served, or from its switch-out if its
 backlog was not empty then.
 
-The active network is served for a slice of at most 1,024 cycles. The slice
-ends when the active network has no work or reaches 1,024 cycles, and a switch
+The active network is served for a slice of at most 1,024 counted cycles. The
+slice ends when the active network has no work or reaches 1,024 cycles, and a switch
 then follows if the other network is ready. If the other network is not ready,
 the active network stays active and a new slice starts.
 
 A slice is counted from the cycle after its switch decision. The decision is
 taken three cycles ahead of cycle 0 of the wavefront, because a backlog read
 takes four cycles to issue a sample. The active network can take a backlog
-read in counted cycles 22 to 1,023, so its samples reach the engine at
-wavefront cycles 24 to 1,025. The decision that ends a full slice is taken in
-the next cycle, when the count reaches 1,024. A full slice therefore issues
-exactly 1,002 samples, and full slices start 1,025 cycles apart. The last
-sample of a full slice comes in cycle 0 of the next switch, as in every switch
-(the switch time counts from the last outgoing sample).
+read in counted cycles 22 to 1,023, one a cycle while it has work. The
+decision that ends a full slice is taken in the next cycle, when the count
+reaches 1,024, and is not counted itself. A full slice therefore issues
+exactly 1,002 samples, and full slices start 1,025 cycles apart.
 
 A slice lasts at least
 64 cycles from its switch marker, counting empty slots, so that one switch's
@@ -415,6 +417,7 @@ word and captures its old contents for the save.
 The restore of word w is read from the incoming network's macro five cycles
 before its swap cycle, and its save is written to the outgoing network's
 macro three cycles after. A macro therefore sees at most one access a cycle.
+The following table gives the swap, read and write cycle of each word.
 
 ==========  ========================  ======  ========  ========
 Word        Unit                      Swap    Read      Write
@@ -506,9 +509,16 @@ Floorplan
 
 The die is a rectangle 1.5 times as wide as it is tall, with a starting
 utilization of 52% (cells, taps and macros over the core). The outline was
-sized so at RTL freeze and is now fixed, so that a later netlist change does
-not move it. Data flows from west to east. Network A's macros line the north edge and network B's the
-south edge, mirrored about the horizontal center line.
+sized at RTL freeze and is now fixed, and a later netlist change does not move
+it. Data flows from west to east. Network A's macros line the north edge and
+network B's the south edge, mirrored about the horizontal center line.
+
+The following table gives the regions on a plan 218 um wide. The floorplan
+stage scales each plan edge by the core width over 218 um (1.2261) and adds
+the 3.24 um core margin, which puts the region edges at x = 3.24, 21.63,
+70.68, 113.59, 156.51, 211.68 and 270.54 um on the die. The register port
+pins and the south-edge pins stand at plan x 119 to 125 um, at the east end of
+the context macro column (integration notes, section Pins).
 
 =====================  ================  ============================  =================
 Region                 North band (A)    Middle band                   South band (B)
@@ -525,7 +535,9 @@ East, x 170 to 218 um  two 256x64        output logic, stream pins     two 256x6
 =====================  ================  ============================  =================
 
 The following table derives the frozen outline from the netlist at RTL
-freeze (run M1). Taps stand every 25 um in each row, with one at each end.
+freeze (run M1). Taps stand every 25 um in each row, with one at each end,
+counted here on full rows. The floorplan stage removes the rows under the
+macros, which leaves 5,004 taps in the placed design.
 The even row count nearest the area is 662, and 660 is the nearest count at
 which a north macro, snapped to the pin tracks, lands flush with the core top.
 

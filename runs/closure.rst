@@ -18,9 +18,10 @@ rtl check
 What the check found
 --------------------
 
-The points list of M1's rtl check holds four kinds of entry. None of them is
-a counterexample: the SAT stage wrote no trace (``abc.cases`` holds only
-``# DONE``), and the check leaves no start state.
+The points list of M1's rtl check holds five kinds of entry, as the following
+table gives. None of them is a counterexample, because the SAT stage wrote no
+trace (``abc.cases`` holds only ``# DONE``) and the check leaves no start
+state.
 
 ============================  =======  ===========================================
 Entry                         Count    Examples
@@ -39,9 +40,10 @@ opt_merge pass detects identical cells) merged them with registers that hold
 the same value, or dropped them as constant or unread. The largest groups are
 each engine unit's copy of the restore word (``context_restored``), the
 network B half of ``u_sequencer.macro_write_data``, the HB1 delay samples and
-the multiplier partial products. The other 44 exist in both designs under
-one name: the 36 HB3 select replicas and the sequencer's ``change_pending``,
-``frequency_live``, ``live_pending`` and ``restore_take`` bits.
+the multiplier partial products. The other 44 have a flop of the same name in
+the netlist, which the check did not pair with them: the 36 HB3 select
+replicas and the sequencer's ``change_pending``, ``frequency_live``,
+``live_pending`` and ``restore_take`` bits.
 
 Network B's write data fails and network A's passes because of that merge.
 In the RTL both halves of ``macro_write_data`` load ``ctx_save``. The
@@ -66,7 +68,8 @@ and the pins of both context macros, the three differing registers,
 each core_clk cycle. The netlist ran on Verilator with the cell models of
 ``scripts/cell_models.tcl``. The comparison scripts are not in the
 repository, because their only use was to cross-check the sign-off command's
-rtl check.
+rtl check. The following table gives the cycles compared in each testbench
+run.
 
 =====================  ===============  ==============  ================
 Test                   Cycles compared  Writes A / B    Differing cycles
@@ -207,7 +210,8 @@ temporal induction that every output port, the 184-bit saved context word
 included, is equal for every input sequence. Both copies start from the same
 arbitrary state, because most data registers have no reset. Five valid
 registers, which the mutation does change, are left unpaired. An undecided
-or failed proof exits non-zero.
+or failed proof exits non-zero. The following table gives the proof on the
+survivor and on three mutations that change behaviour.
 
 ===============================================  =====  ==========================
 Mutation                                         Time   Result
@@ -224,7 +228,7 @@ DRC windows (DS1 to DS4)
 The drc check ran on M1's GDS with seeds 2 to 5, each with its own
 ``--out``. Each run checked 107 of the die's 532 windows and passed, with no
 judged marker. The windows were identified by their clipped extent on the
-lower layers.
+lower layers. The following table gives the five draws.
 
 =====  ========  =======================  ===================
 Run    Seed      Time                     Judged markers

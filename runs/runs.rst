@@ -48,7 +48,8 @@ A commit with a plus sign means the run used that commit's work tree with
 flow edits that a later commit added. The record of the run names them.
 
 From L1 on, hold is at FF with routed parasitics, and DRC is the router's
-marker count. record "Run L1" is the record of L1.
+marker count. Runs X1, D1, D2, CT1, R1 to R6, E0 and V1 changed no placed or
+routed figure, and their results stand in the records of section Records.
 
 The function runs of the sign-off command are listed below. F1 to F3 ran
 ``signoff run --only lock,design,bench`` (F2 also coverage and mutants).
@@ -267,10 +268,12 @@ c8188e3 with the testbench change of the next commit.
 Records
 =======
 
+The following table gives each run record and the runs that it covers.
+
 =========================================  =============================================
 Record                                     Runs
 =========================================  =============================================
-Runs P1 to P5: placement of the first      P1 to P5, first full-size netlist, HB1_TAPS 23
+Run P1 to P5: placement of the first       P1 to P5, first full-size netlist, HB1_TAPS 23
 full-size netlist
 Runs P6 to P8: replicated controls and a   P6 to P8, replicated controls, registered
 second repair                              scheduler, HB1_TAPS 15

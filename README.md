@@ -10,11 +10,11 @@ die of 273.78 x 182.52 um.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run N1 (written by the final stage,
-reduced by `make readme-picture`): network A's macros along the north edge,
-network B's along the south edge, lanes on the west, streams on the east, and
-the context buses of both networks crossing the die between the two context
-macros.
+The picture is the routed design of run N1, written by the final stage and
+reduced by `make readme-picture`. Network A's macros line the north edge and
+network B's the south edge, with the lanes on the west, the streams on the
+east, and the context buses of both networks crossing the die between the two
+context macros.
 
 ## Targets and results
 
@@ -31,25 +31,25 @@ others) to each macro's typical Liberty power.
 |---|---|---|---|
 | Routed setup at SS, every mode | met | N1_SETUP | sign-off slack |
 | Routed hold, every corner and mode | met | N1_HOLD | sign-off slack |
-| core_clk insertion and skew, every corner and mode | <= 350 ps, <= 80 ps | N1_TREE | own clock-tree script |
-| fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | N1_FCLK | own clock-tree script |
-| Lane setup and hold per edge | met | N1_LANE | own lane-timing script |
-| Clock slew at register clock pins, TT | <= 60 ps | N1_SLEW | sign-off clocks |
+| core_clk insertion and skew, every corner and mode | <= 350 ps, <= 80 ps | N1_TREE | project script: clock tree |
+| fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | N1_FCLK | project script: clock tree |
+| Lane setup and hold per edge | met | N1_LANE | project script: lane timing |
+| Clock slew at register clock pins, TT (sign-off command's limit) | <= 60 ps | N1_SLEW | sign-off clocks |
 | Throughput, both lanes | >= 491 Msps | N1_TPUT | sign-off bench (workload) |
 | Pin-to-stream latency | <= 2,000 ns | N1_LAT | sign-off bench (workload) |
 | Context switch | <= 24 cycles | 24 cycles (SWITCH_TIME_MAX) | sign-off bench (workload) |
 | Full slice | exactly 1,002 samples | 1,002 samples | sign-off bench (backpressure) |
-| Idle standard-cell power | <= 15% of full load | N1_IDLE | own idle-power script |
-| SLVT share of cells | <= 25% | N1_VT | own Vt-mix script |
-| Outline | frozen 273.78 x 182.52 um die, 660 rows | N1_OUTLINE | own floorplan script |
+| Idle standard-cell power | <= 15% of full load | N1_IDLE | project script: idle power |
+| SLVT share of cells | <= 25% | N1_VT | project script: Vt mix |
+| Outline | 1.5:1 rectangle from 52% starting utilization, frozen at RTL freeze | 273.78 x 182.52 um die, 660 rows; N1_OUTLINE | project script: floorplan |
 | Power at SS, workload | estimate | N1_POWER | sign-off power |
 | Static IR drop at SS | <= 2% per rail | N1_IR | sign-off ir |
 | DRC, LVS, routing rules | clean | N1_DRC | sign-off drc, lvs, routing |
 | Logic equivalence | final netlist equals RTL and synthesis | N1_EQUIV | sign-off rtl, equiv |
 | Coverage | >= 90% lines and branches | N1_COV | sign-off coverage |
 | Mutants | >= 85% of 30, >= 70% of 20 | N1_MUT | sign-off mutants |
-| Floorplan and scan rules | plan | N1_FPRULES | own floorplan script |
-| Scan shift, four-state reset | every chain flushes; no control output unknown | N1_SCAN | own scan and four-state scripts |
+| Floorplan and scan rules | plan | N1_FPRULES | project script: floorplan |
+| Scan shift, four-state reset | every chain flushes; no control output unknown | N1_SCAN | project scripts: scan shift, four-state reset |
 
 ## Status
 
@@ -58,8 +58,8 @@ N1_STATUS
 What each closed item rests on:
 
 - The rtl check proves the final netlist against the RTL. Synthesis merges
-  registers that hold the same value and drops constant ones, and the
-  sign-off configuration lists the buses that lost bits so, under
+  registers that hold the same value and drops constant ones. The sign-off
+  configuration lists the buses that lost bits in this way under
   `[[retimed]]` (run R8, closure record). Before that list the check failed
   on every scan-stitched netlist. A gate-level replay of the final netlist of
   M1 against the RTL found no differing cycle at the failing points (Q1).
@@ -84,8 +84,9 @@ Open and weak items:
 - DRC has not run on 223 of the die's 532 windows.
 - The worst routed path (HB3 pre-sum, a ripple of 15 MAJ cells, capture clock
   51 ps ahead of launch) was left as it is, with N1_MARGIN of setup margin.
-- The slice count follows the frozen RTL: full slices start 1,025 cycles
-  apart. A 1,024-cycle period from marker to marker would need an RTL change.
+- Full slices start 1,025 cycles apart, as the frozen RTL counts them. A
+  1,024-cycle period from one switch decision to the next would need an RTL
+  change.
 - The SRAM views are typical only, so macro-path timing, power, IR drop and
   the Liberty arcs through the macros are estimates.
 - The design holds about 122,000 standard cells against the planned 50,000
