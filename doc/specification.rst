@@ -98,11 +98,11 @@ core_rst_n    backlogs, engine, sequencer, context-valid   lanes discard samples
               bits, output buffers, register bank to its   register port holds cfg_ack
               reset values, core ends of both FIFOs and    low and completes an open
               of the register handshake                    request after release
-ctl_rst_n     ctl end of the register port and the core    nothing else; a request that    30 ns
-              end of its handshake                         was open is dropped
-lane_a_rst_n  lane A capture, deserializer, FIFO,          network B runs on; network A    10 ns
-              backlog A, network A's context-valid bit     restarts from its reset state
-              and sample count                             with the next sample
+ctl_rst_n     ctl end of the register port and the core    nothing else, and an open       30 ns
+              end of its handshake                         request is dropped
+lane_a_rst_n  lane A capture, deserializer, FIFO,          network B runs on, and network  10 ns
+              backlog A, network A's context-valid bit     A restarts from its reset
+              and sample count                             state with the next sample
 lane_b_rst_n  as lane_a_rst_n for network B                as lane_a_rst_n                 10 ns
 ============  ===========================================  ==============================  =======
 
@@ -368,17 +368,17 @@ AGC                 50        61                 54
 Output buffer       54        55                 stream
 ==================  ========  =================  ==================
 
-A filter that is bypassed delays the sample by its own latency, so the
-positions do not depend on the decimation.
+A bypassed filter delays the sample by its latency, and the positions
+therefore do not depend on the decimation.
 
 Slices and scheduling
 ---------------------
 
 A network has work when its backlog is not empty and its output buffer has
-room for 64 samples. Both terms are registers in their own units, so the room
-is seen one cycle late. At most 31 samples of a network are in flight when it
-falls (about 60 cycles of issues at decimation 2 or more), so at least 32
-places stay free. A waiting network is ready when it has work and either
+room for 64 samples. Both terms are registers in their units, and the room
+is seen one cycle late. When the room term falls, at most 31 samples of the
+network are in flight (about 60 cycles of issues at decimation 2 or more),
+which leaves at least 32 places free. A waiting network is ready when it has work and either
 its backlog holds at least BATCH_THRESHOLD samples (default 256) or its
 waiting time has reached 512 cycles. The waiting time counts from the first
 sample written while the network is not served, or from its switch-out if its
