@@ -21,29 +21,29 @@ The following table lists the findings on the plan.
 =====  =====================================  ========  ===========================================  ==============================  ====================
 ID     Failing case                           Severity  Fix                                          Test or run                     Result
 =====  =====================================  ========  ===========================================  ==============================  ====================
-R1     Draining the outgoing network before   high      Switch as a wavefront behind a marker; each  bench runs workload (switch      pass, run F7
+R1     Draining the outgoing network before   high      Switch as a wavefront behind a marker; each  bench runs workload (switch      pass, runs F7, N1
        the swap gave about 80 cycles per                word swapped at a fixed cycle; first         time from SWITCH_TIME_MAX)
        switch, against 24                               incoming sample at cycle 24                  and switching
-R2     Loop feedback measured in cycles made  high      Every feedback register advances on its own  bench runs workload,            pass, run F7
+R2     Loop feedback measured in cycles made  high      Every feedback register advances on its own  bench runs workload,            pass, runs F7, N1
        each network's output depend on the              network's sample valid; fixed delays of 16   decimation and switching,
        other network's traffic                          and 8 samples, shared with the model         bit-exact against the model
 R3     Root gates closed during core reset,   high      All root gates forced open during core       bench run resets; four-state    pass, runs F7 and C1
        so gated flops kept power-up values              reset and two cycles after                   simulation (no unknown control
                                                                                                      output after reset)
-R4     A reset of one domain alone corrupted  high      Each crossing reset as a unit, writes        bench run resets: each reset    pass, run F7
+R4     A reset of one domain alone corrupted  high      Each crossing reset as a unit, writes        bench run resets: each reset    pass, runs F7, N1
        the register handshake or a FIFO                 stopped in core reset, reader released       alone in mid-traffic and at
        pointer                                          after writer, minimum lengths stated         its minimum length
-R5     First restore loaded never-saved       high      Context-valid bit per network, reset values  bench runs switching and        bench pass, run F7;
+R5     First restore loaded never-saved       high      Context-valid bit per network, reset values  bench runs switching and        bench pass, runs F7, N1;
        macro contents                                   restored while clear                         resets; gate-level runs from    gate level pass on
                                                                                                      random start states             the synthesized and
                                                                                                                                      final netlists, run
                                                                                                                                      W1
-R6     A frequency write to a switched-out    medium    Changed mark, register value substituted     bench run registers (writes     pass, run F7
+R6     A frequency write to a switched-out    medium    Changed mark, register value substituted     bench run registers (writes     pass, runs F7, N1
        network was undone by the next                   at restore, change sample latched            while active and switched out)
        restore
-R7     An odd sample stayed in the packer     medium    Stream reader takes a pending half word      bench run switching (odd        pass, run F7
+R7     An odd sample stayed in the packer     medium    Stream reader takes a pending half word      bench run switching (odd        pass, runs F7, N1
        when the other lane stopped                      when no complete word is buffered            slice, then one lane stopped)
-R8     Backlog writes lost while the read     medium    Each backlog port path has its own gate,     bench runs workload (no loss)   pass, run F7
+R8     Backlog writes lost while the read     medium    Each backlog port path has its own gate,     bench runs workload (no loss)   pass, runs F7, N1
        side gate was closed                             opened by a pending write or active read     and idle
 R9     IR limit taken at 0.7 V instead of     medium    Drop judged at SS, 0.63 V: 12.6 mV           sign-off drop at SS             pass, run W1: 4.31 mV
        the 0.63 V of the target corner                                                                                               (0.68%) on VDD, 4.44 mV
@@ -63,16 +63,16 @@ settled in the specification before the RTL was written.
 =====  =======================================  ==========  =============================================  =============================  ====================
 ID     Failing case                             Severity    Fix                                            Test or run                    Result
 =====  =======================================  ==========  =============================================  =============================  ====================
-S1     Two switches close together made a       high        Minimum slice of 64 cycles from each marker,   bench run switching            pass, run F7
+S1     Two switches close together made a       high        Minimum slice of 64 cycles from each marker,   bench run switching            pass, runs F7, N1
        context macro read and write in one                  so a switch's last save is written before      (one-sample slices after
        cycle                                                the next switch's first restore                back-pressure)
-S2     A lane reset or decimation change        high        The slice ends with a marker whose save        bench runs resets and          pass, run F7
+S2     A lane reset or decimation change        high        The slice ends with a marker whose save        bench runs resets and          pass, runs F7, N1
        during a network's own slice was                     does not set the valid bit; reset values       registers
        undone by the next save                              load before its next sample
-S3     No rule for one back-pressured           medium      A network needs 64 free output places to       bench run backpressure         pass, run F7
+S3     No rule for one back-pressured           medium      A network needs 64 free output places to       bench run backpressure         pass, runs F7, N1
        stream                                               have work; a full backlog drops the newest
                                                             sample, with flag and count
-S4     The programmed frequency was lost        medium      After any network reset the frequency field    bench run registers            pass, run F7
+S4     The programmed frequency was lost        medium      After any network reset the frequency field    bench run registers            pass, runs F7, N1
        after a lane reset or decimation                     is loaded from the register
        change
 =====  =======================================  ==========  =============================================  =============================  ====================

@@ -502,7 +502,8 @@ cycles, when it holds about 126 samples. The active network then drains its
 own backlog in about 170 cycles, the switch takes 24 cycles, and the engine
 and output buffer add about 60 cycles. The worst pin-to-stream latency is
 therefore about 800 ns, below the 2 us limit, and a backlog holds at most
-about 300 of its 1,024 samples.
+about 300 of its 1,024 samples. The workload testbench run measured a worst latency
+of 614.8 ns (run N1).
 
 Floorplan
 =========

@@ -259,4 +259,67 @@ Clean build N1
 
 N1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of
 a10b5b6 beside the locked limits, with an empty build folder. It started at
-12:21.
+12:21, and each stage ended as the following table gives (the dated copies of
+the stage logs).
+
+========= ==========  ==========================================================
+Stage     Ended        Result
+========= ==========  ==========================================================
+synth     12:25        chip area 23,688 um2, M1's netlist byte for byte
+floorplan 12:25        frozen outline, 660 rows, 51.76% of the core at the start
+pdn       12:27        VDD and VSS connected (PSM-0040)
+place     12:33        timing reports byte-identical to M1's
+scan      12:34        chain list identical to M1's
+cts       12:48        core_clk -1.2 ps setup, +8.8 ps hold; reports as M1's
+groute    13:10        0 overflow, 965,988 um; reports as M1's
+droute    14:45        33,314, 3,908, 2,868, 103, 4, 1, 1, 0 violations,
+                       1 h 23 min, peak 41.9 GB; core_clk -8.1 ps setup,
+                       -5.6 ps hold
+eco       15:55        1 leaf clock buffer moved, 21 hold buffers; router
+                       2,701, 353, 298, 0; core_clk +1.5 ps setup, +5.0 ps hold
+final     16:06        Vt swap by slack, 668,332 fillers, 5,004 taps, GDS;
+                       core_clk +1.5 ps setup at SS, +7.5 ps hold at FF
+sign-off  16:57        SIGNOFF PASS after 2,900 s; own scripts all pass (C23)
+========= ==========  ==========================================================
+
+Up to global routing N1 repeats M1 exactly. The detailed router's first
+iteration found 33,314 violations against M1's 33,328, because the tap and
+edge cells, which the frozen floorplan names and orders differently, are
+visited in another order. From there the route and the ECO round differ in
+detail and converge as M1's did.
+
+The sign-off command ran every check in the func and shift modes at SS, TT
+and FF. Its verdict, from runs/excerpts/n1_signoff_summary.txt:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rtl          6 of 6 items passed, 1648 s
+   PASS  slack        39 of 39 items passed, 1426 s
+   PASS  drc          3 of 3 items passed, 1445 s
+   PASS  ir           2 of 2 items passed, 2220 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dalkey_ddc: 28 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults, record
+
+The following table compares the main figures of N1 with those of M1.
+
+=================================  ==============  ==============
+Figure                             M1              N1
+=================================  ==============  ==============
+verdict                            OPEN (rtl)      PASS
+core_clk setup at SS               +2.6 ps         +1.5 ps
+hold at FF                         +7.5 ps         +7.5 ps
+power at SS (estimate)             104.09 mW       104.08 mW
+IR drop, worse rail (estimate)     0.70%           0.70%
+placed standard cells              121,830         121,834
+wire length                        756,189 um      755,960 um
+core_clk skew at SS                61.9 ps         62.5 ps
+idle ratio at SS                   11.44%          11.43%
+=================================  ==============  ==============
+
+The project scripts ran beside the sign-off command (run C23) and every one
+passed, the AGC mutant proof included. runs/excerpts/n1_own_checks_summary.txt
+holds their tables. make exited with status 0. The sign-off phase took about
+five minutes longer than M1's, since DRC, IR and routing ran beside the own
+scripts' sessions.

@@ -42,6 +42,9 @@ L2    eca9a7b     final   +2.6       0.0       +7.5       0       0         26,0
 E2    987e105     eco     -0.5       n/a       +5.0       0       0         26,042 design    ECO round again, leaf buffer moved
 E2    987e105     final   +2.6       0.0       +7.5       0       0         26,042 design    final stage on E2, judged by W2, W3
 M1    49c5c0f     final   +2.6       0.0       +7.5       0       0         26,042 design    make signoff from a clean checkout
+N1    a10b5b6     droute  -8.1       -0.016    -5.6       0       0         n/a              frozen outline, router converged in 8
+N1    a10b5b6     eco     +1.5       0.0       +5.0       0       0         n/a              21 hold buffers, router 2,701 to 0
+N1    a10b5b6     final   +1.5       0.0       +7.5       0       0         26,042 design    make signoff, clean checkout, by lock
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -143,7 +146,10 @@ The whole runs of the sign-off command are listed below.
 Run   Commit      Result
 ====  ==========  =========================================================
 N1    a10b5b6     ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
-                  clean checkout beside the locked limits: RESULT_N1
+                  clean checkout beside the locked limits, every stage
+                  rebuilt (4 h 35 min): SIGNOFF PASS, 28 checks pass, lock
+                  compared and passed, rtl proved with the merged registers
+                  listed, record wrote its 19 figures (closure record)
 M1    49c5c0f     ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
                   clean checkout into an empty build folder, every stage
                   rebuilt: SIGNOFF OPEN, 26 checks pass, rtl open as a tool
@@ -249,6 +255,10 @@ C21   987e105     ``make -k own-checks THREADS=8`` on the final database of
                   mix (5.4% SLVT) and floorplan and scan (53 of 53) pass
 C22   49c5c0f     the own scripts of M1, beside its sign-off command: all
                   pass with C21's figures (record "Clean build")
+C23   a10b5b6     the own scripts of N1, beside its sign-off command: all
+                  pass (skew 62.5 ps at SS, insertion 313.3 ps, lane least
+                  +71.4 ps, idle 11.43% at SS and 8.31% at TT, 5.4% SLVT,
+                  floorplan and scan 54 of 54, AGC mutant proof)
 ====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.

@@ -5,7 +5,7 @@ dalkey_ddc,bench_throughput_msps,491.52
 dalkey_ddc,bench_workload_end_ns,14494.8
 dalkey_ddc,bench_workload_start_ns,1054.8
 dalkey_ddc,bench_worst_latency_ns,614.8
-dalkey_ddc,cell_area_um2,17165.5
+dalkey_ddc,cell_area_um2,17165.8
 dalkey_ddc,core_area_um2,47632.9
 dalkey_ddc,die_area_um2,49970.3
 dalkey_ddc,excepted_endpoints,650
@@ -13,8 +13,8 @@ dalkey_ddc,exceptions,15
 dalkey_ddc,hold_slack_ns,0.007533
 dalkey_ddc,max_delays_ns,1
 dalkey_ddc,period_ns,1
-dalkey_ddc,power_mw,104.087
-dalkey_ddc,setup_slack_ns,0.002568
+dalkey_ddc,power_mw,104.08
+dalkey_ddc,setup_slack_ns,0.001526
 dalkey_ddc,synth_cells,116737
 dalkey_ddc,timed_endpoints,75076
-dalkey_ddc,wire_length_um,756189
+dalkey_ddc,wire_length_um,755960

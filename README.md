@@ -29,31 +29,41 @@ others) to each macro's typical Liberty power.
 
 | Target | Limit | Result (N1) | Check |
 |---|---|---|---|
-| Routed setup at SS, every mode | met | N1_SETUP | sign-off slack |
-| Routed hold, every corner and mode | met | N1_HOLD | sign-off slack |
-| core_clk insertion and skew, every corner and mode | <= 350 ps, <= 80 ps | N1_TREE | project script: clock tree |
-| fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | N1_FCLK | project script: clock tree |
-| Lane setup and hold per edge | met | N1_LANE | project script: lane timing |
-| Clock slew at register clock pins, TT (sign-off command's limit) | <= 60 ps | N1_SLEW | sign-off clocks |
-| Throughput, both lanes | >= 491 Msps | N1_TPUT | sign-off bench (workload) |
-| Pin-to-stream latency | <= 2,000 ns | N1_LAT | sign-off bench (workload) |
+| Routed setup at SS, every mode | met | met: core_clk +1.5 ps at SS (HB3 pre-sum); paths at the macros are estimates | sign-off slack |
+| Routed hold, every corner and mode | met | met: +7.5 ps at FF; paths at the macros are estimates | sign-off slack |
+| core_clk insertion and skew, every corner and mode | <= 350 ps, <= 80 ps | 313.3 ps; skew 62.5 ps at SS, 54.7 ps at TT, 50.5 ps at FF | project script: clock tree |
+| fclk insertion, lane clock spread | <= 150 ps, <= 25 ps | fclk_a 109.4 ps, spread 9.8 ps; fclk_b 102.4 ps, spread 7.9 ps (SS, worst corner) | project script: clock tree |
+| Lane setup and hold per edge | met | least margin +71.4 ps (lane_b rise setup at SS) | project script: lane timing |
+| Clock slew at register clock pins, TT (sign-off command's limit) | <= 60 ps | 48.5 ps | sign-off clocks |
+| Throughput, both lanes | >= 491 Msps | 491.52 Msps | sign-off bench (workload) |
+| Pin-to-stream latency | <= 2,000 ns | 614.8 ns | sign-off bench (workload) |
 | Context switch | <= 24 cycles | 24 cycles (SWITCH_TIME_MAX) | sign-off bench (workload) |
 | Full slice | exactly 1,002 samples | 1,002 samples | sign-off bench (backpressure) |
-| Idle standard-cell power | <= 15% of full load | N1_IDLE | project script: idle power |
-| SLVT share of cells | <= 25% | N1_VT | project script: Vt mix |
-| Outline | 1.5:1 rectangle from 52% starting utilization, frozen at RTL freeze | 273.78 x 182.52 um die, 660 rows; N1_OUTLINE | project script: floorplan |
-| Power at SS, workload | estimate | N1_POWER | sign-off power |
-| Static IR drop at SS | <= 2% per rail | N1_IR | sign-off ir |
-| DRC, LVS, routing rules | clean | N1_DRC | sign-off drc, lvs, routing |
-| Logic equivalence | final netlist equals RTL and synthesis | N1_EQUIV | sign-off rtl, equiv |
-| Coverage | >= 90% lines and branches | N1_COV | sign-off coverage |
-| Mutants | >= 85% of 30, >= 70% of 20 | N1_MUT | sign-off mutants |
-| Floorplan and scan rules | plan | N1_FPRULES | project script: floorplan |
-| Scan shift, four-state reset | every chain flushes; no control output unknown | N1_SCAN | project scripts: scan shift, four-state reset |
+| Idle standard-cell power | <= 15% of full load | 11.43% at SS (3.888 against 34.017 mW), 8.31% at TT | project script: idle power |
+| SLVT share of cells | <= 25% | 5.4% (6,540 of 121,834 standard cells) after the Vt swap | project script: Vt mix |
+| Outline | 1.5:1 rectangle from 52% starting utilization, frozen at RTL freeze | 273.78 x 182.52 um die, 660 rows; 54.67% utilization at the end | project script: floorplan |
+| Power at SS, workload | estimate | estimate: 104.1 mW, of which 74.2 mW macros | sign-off power |
+| Static IR drop at SS | <= 2% per rail | estimate: 0.70% (4.44 mV) on the worse rail, fed over the M9 pins | sign-off ir |
+| DRC, LVS, routing rules | clean | clean (DRC on the 107 sampled windows) | sign-off drc, lvs, routing |
+| Logic equivalence | final netlist equals RTL and synthesis | rtl 6 of 6, equiv 6 of 6 | sign-off rtl, equiv |
+| Coverage | >= 90% lines and branches | 99.40% lines, 99.36% branches | sign-off coverage |
+| Mutants | >= 85% of 30, >= 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Floorplan and scan rules | plan | 54 of 54 on the final database | project script: floorplan |
+| Scan shift, four-state reset | every chain flushes; no control output unknown | pass: 11 of 11 chains; four-state pass | project scripts: scan shift, four-state reset |
 
 ## Status
 
-N1_STATUS
+**SIGNOFF PASS.** Run N1 is `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+from a clean checkout of commit a10b5b6, laid beside the locked limits, with an
+empty build folder (4 h 35 min). Every stage from synthesis to GDS ran, the
+ECO round included, then the sign-off command with every check in the func
+and shift modes at SS, TT and FF. Its verdict is "SIGNOFF PASS dalkey_ddc: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record".
+The lock check compared the locked limits and passed, and record wrote the
+run's figures to runs/signoff.csv. Every project script ran beside it and
+passed, the AGC mutant proof included. The figures of this README come from
+N1 (runs/excerpts/n1_signoff_summary.txt and n1_own_checks_summary.txt), and
+later commits changed only documents, the views and the hand-off target.
 
 What each closed item rests on:
 
@@ -83,7 +93,7 @@ Open and weak items:
 - Release 1.0 has not been made (section Release 1.0).
 - DRC has not run on 223 of the die's 532 windows.
 - The worst routed path (HB3 pre-sum, a ripple of 15 MAJ cells, capture clock
-  51 ps ahead of launch) was left as it is, with N1_MARGIN of setup margin.
+  51 ps ahead of launch) was left as it is, with +1.5 ps of setup margin.
 - Full slices start 1,025 cycles apart, as the frozen RTL counts them. A
   1,024-cycle period from one switch decision to the next would need an RTL
   change.
@@ -111,7 +121,7 @@ The design is about twice the planned size. The first synthesis, at
 HB1_TAPS 23, gave 108,071 cells; the RTL at HB1_TAPS 15, the accepted length
 nearest the plan, gave 111,285 cells and 116,895 placed instances (P7). The
 multiplier split of P10 added about 2,900 flops, and the final database holds
-N1_CELLS standard cells, 5,004 taps and 14 macros. Most of the excess is the
+121,834 standard cells, 5,004 taps and 14 macros. Most of the excess is the
 halfband delay lines (about 7,000 context flops, each with its swap and shift
 multiplexers) and 40 pipelined multipliers. No function was cut or padded to
 move the count.
