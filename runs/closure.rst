@@ -252,7 +252,10 @@ The worst routed path of M1 (HB3 pre-sum, a ripple of 15 MAJ cells, capture
 clock 51 ps ahead of launch) was not changed. No item above changes the
 layout, and both fixes at the cause (the branch of those registers in the
 clock tree, or the mapping of the adder) need a trial through routing of
-their own, for which there was no time before the clean build.
+their own, for which there was no time before the clean build. In N1 the worst
+path again ends at an HB3 pre-sum register (``g_multiply[1].pre_sum_q[16]``),
+with its capture clock 63 ps ahead of its launch clock and +1.5 ps of
+margin.
 
 Clean build N1
 ==============

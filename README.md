@@ -92,8 +92,10 @@ Open and weak items:
 
 - Release 1.0 has not been made (section Release 1.0).
 - DRC has not run on 223 of the die's 532 windows.
-- The worst routed path (HB3 pre-sum, a ripple of 15 MAJ cells, capture clock
-  51 ps ahead of launch) was left as it is, with +1.5 ps of setup margin.
+- The worst routed path was left as it is. In N1 it ends at
+  `u_engine.u_hb3.g_multiply[1].pre_sum_q[16]` (HB3 pre-sum), whose capture
+  clock arrives 63 ps ahead of its launch clock (237.5 against 300.5 ps), with
+  +1.5 ps of setup margin.
 - Full slices start 1,025 cycles apart, as the frozen RTL counts them. A
   1,024-cycle period from one switch decision to the next would need an RTL
   change.
