@@ -76,3 +76,31 @@ S4     The programmed frequency was lost        medium      After any network re
        after a lane reset or decimation                     is loaded from the register
        change
 =====  =======================================  ==========  =============================================  =============================  ====================
+
+Changes after the review
+========================
+
+The architecture plan's size estimate was corrected after trial synthesis
+(architecture plan, section "Size after trial synthesis"): the planned 50,000
+placed instances became about 120,000 standard cells at 15 taps, and the final
+database of run N1 holds 121,834 placed cells. The requirements give such a
+change the same review as the plan. It was not put to a separate review by
+reviewers outside the work; the cases below were worked through against the
+plan's budgets, and the run that covers each is named. This is listed as an
+open item in the README.
+
+The following table lists the cases worked for the size correction.
+
+=====  =======================================  ==========  =============================================  =============================  ====================
+ID     Failing case                             Severity    Fix or reason for none                         Test or run                    Result
+=====  =======================================  ==========  =============================================  =============================  ====================
+C1     Twice the planned cells in the planned   high        Outline frozen at RTL freeze for the measured  floorplan check (outline        pass, runs C23, N1:
+       outline would not place or route                     netlist: die 273.78 x 182.52 um (49,970 um2)   rule) and sign-off layout      54.67% utilization,
+                                                            under the die-area bound of 49,971 um2         and routing checks             0 overflow, 0 DRC
+C2     Twice the standard-cell power doubles    medium      None needed: the drop is judged at SS with     sign-off drop at SS            pass, run N1: 0.70%
+       the grid current                                     the measured power                                                            at 104.08 mW
+                                                                                                                                          (estimate)
+C3     A longer placement stretches the clock   medium      SRAM clock taps trimmed; skew and insertion    own clock tree check and       pass, runs C23, N1:
+       tree and the lane capture paths                      judged at three corners                        lane timing check              skew 62.5 ps at SS,
+                                                                                                                                          lane margin +71.4 ps
+=====  =======================================  ==========  =============================================  =============================  ====================

@@ -103,6 +103,9 @@ Open and weak items:
   the Liberty arcs through the macros are estimates.
 - The design holds about 122,000 standard cells against the planned 50,000
   (section Size).
+- The size correction was not put to a separate review by reviewers outside
+  the work. Its cases were worked against the plan's budgets and are listed
+  in the design review record, section "Changes after the review".
 
 **RTL freeze** is declared at commit 8da2ddc, the last RTL change (the
 multiplier split of P10). None was made since.
