@@ -94,7 +94,7 @@ The following table lists the cases worked for the size correction.
 =====  =======================================  ==========  =============================================  =============================  ====================
 ID     Failing case                             Severity    Fix or reason for none                         Test or run                    Result
 =====  =======================================  ==========  =============================================  =============================  ====================
-C1     Twice the planned cells in the planned   high        Outline frozen at RTL freeze for the measured  floorplan check (outline        pass, runs C23, N1:
+C1     Twice the planned cells in the planned   high        Outline frozen at RTL freeze for the measured  floorplan check (outline       pass, runs C23, N1:
        outline would not place or route                     netlist: die 273.78 x 182.52 um (49,970 um2)   rule) and sign-off layout      54.67% utilization,
                                                             under the die-area bound of 49,971 um2         and routing checks             0 overflow, 0 DRC
 C2     Twice the standard-cell power doubles    medium      None needed: the drop is judged at SS with     sign-off drop at SS            pass, run N1: 0.70%
