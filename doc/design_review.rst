@@ -80,27 +80,51 @@ S4     The programmed frequency was lost        medium      After any network re
 Changes after the review
 ========================
 
-The architecture plan's size estimate was corrected after trial synthesis
-(architecture plan, section "Size after trial synthesis"): the planned 50,000
-placed instances became about 120,000 standard cells at 15 taps, and the final
-database of run N1 holds 121,834 placed cells. The requirements give such a
-change the same review as the plan. It was not put to a separate review by
-reviewers outside the work; the cases below were worked through against the
-plan's budgets, and the run that covers each is named. This is listed as an
-open item in the README.
+The plan's size estimate was corrected after trial synthesis (architecture
+plan, section "Size after trial synthesis"): the planned 50,000 placed
+instances became about 120,000 standard cells at 15 taps. The corrected plan
+was reviewed in the same way as the first, with only the requirements and
+the plan, and its size-dependent budgets were recomputed from the plan's own
+figures. Nine cases held on those figures: the die-area bound, the shape and
+row count, macro area and power, pin pitch on every edge, the idle ratio,
+the SLVT share, scan, the hold-cell count and the lane budgets. The following
+table lists the findings, with the run that settles each.
 
-The following table lists the cases worked for the size correction.
-
-=====  =======================================  ==========  =============================================  =============================  ====================
-ID     Failing case                             Severity    Fix or reason for none                         Test or run                    Result
-=====  =======================================  ==========  =============================================  =============================  ====================
-C1     Twice the planned cells in the planned   high        Outline frozen at RTL freeze for the measured  floorplan check (outline       pass, runs C23, N1:
-       outline would not place or route                     netlist: die 273.78 x 182.52 um (49,970 um2)   rule) and sign-off layout      54.67% utilization,
-                                                            under the die-area bound of 49,971 um2         and routing checks             0 overflow, 0 DRC
-C2     Twice the standard-cell power doubles    medium      None needed: the drop is judged at SS with     sign-off drop at SS            pass, run N1: 0.70%
-       the grid current                                     the measured power                                                            at 104.08 mW
-                                                                                                                                          (estimate)
-C3     A longer placement stretches the clock   medium      SRAM clock taps trimmed; skew and insertion    own clock tree check and       pass, runs C23, N1:
-       tree and the lane capture paths                      judged at three corners                        lane timing check              skew 62.5 ps at SS,
-                                                                                                                                          lane margin +71.4 ps
-=====  =======================================  ==========  =============================================  =============================  ====================
+=====  ========================================  ========  ==============================================  ==============================  ==============================
+ID     Failing case                              Severity  Fix or reason for none                          Test or run                     Result
+=====  ========================================  ========  ==============================================  ==============================  ==============================
+C1     The plan's 120,000 placed cells exceed    high      None taken. The requirements call instance      sign-off size check             open: size passes in N1 with
+       the 100,000 that the limits file's                  counts estimates, and the sign-off command                                      109,230 synthesised cells,
+       comment calls a ceiling                             reads the setting as the planned size,                                          buffers and ties aside;
+                                                           bounding synthesised cells, buffers and ties                                    121,834 placed
+                                                           aside, at 1.5 times it (150,000)
+C2     At 0.156 um2 a cell, 120,000 cells fill   high      None needed: the outline was derived from the   floorplan check (utilization    pass, N1: 51.76% at the start,
+       57.6% of the frozen core against the                cell area of the netlist at RTL freeze          rule, 51.7 to 55.0%)            54.67% at the end
+       planned 52%                                         (15,923.6 um2 after scan swap, specification,
+                                                           Floorplan), not from a count
+C3     Standard-cell power scaled by 2.4 gives   high      None needed: the drop is judged on the          sign-off drop at SS             pass, N1: 0.70% at 104.08 mW
+       164 mW and 261 mA, so a grid of 80 mOhm             measured power, and the grid was sized by IR                                    (29.9 mW standard cells,
+       drops 3.3%                                          runs on the placed design                                                       estimate)
+C4     About 7,000 context flops would be 28     high      None taken in the plan. The specification's     bench runs workload and         pass, N1: 24 cycles, 18 words
+       words, over the 18 words and 24 cycles              context is 18 words of 256 bits per network     switching (switch time from
+       of a switch                                         (Context switch), and the plan's count of       SWITCH_TIME_MAX)
+                                                           7,000 flops was not reconciled with it
+C5     15 taps gave 3,214 more cells than 23     medium    None needed: the 15-tap synthesis also carried  placement runs P1 to P8         explained in the run records
+       taps                                                the replicated controls and the registered                                      of P1 to P8
+                                                           scheduler
+C6     The plan's regions end at x = 218 um in   medium    Regions scaled by the core width over 218 um    floorplan check (bands and pin  pass, runs C23, N1: 54 of 54
+       a core 267.30 um wide                               (specification, Floorplan)                      sides)                          rules
+C7     A 35 um context band, scaled to 42.9 um,  medium    Pin channel kept west of each context macro     floorplan check (pin channel    pass, runs C23, N1
+       is narrower than a macro and its 15 um              and held to its planned density                 rules)
+       pin channel
+C8     The backlog band leaves channels of 3.28  medium    Channels blocked; the 20 um register distance   floorplan check (channel        channels pass, N1; macro-input
+       um, too narrow for rows, so some macro              is not checked by any script, and the timing    rules); sign-off slack at the   timing met (estimate);
+       inputs lie over 20 um from any row                  of every macro input is judged instead          macro pins                      distance not checked
+C9     Stream outputs at SS keep 152.5 ps after  medium    Output logic placed in the east region beside   sign-off slack on the stream    pass, N1: +185.9 ps at SS
+       the 450 ps budget and the launch                    the stream pins (specification, Floorplan)      outputs                         (m_axis_b_tvalid)
+       insertion
+C10    The plan gives no delay figure for a      n/a       Judged on the built tree                        project script: clock tree      pass, runs C23, N1: insertion
+       core tree with 2.4 times the sinks                                                                                                  313.3 ps, skew 62.5 ps at SS
+C11    The plan gives no run time or memory for  low       Recorded from the clean builds                  clean builds M1, N1             N1: 4 h 35 min, detailed route
+       one flat run at this size                                                                                                           peak 41.9 GB
+=====  ========================================  ========  ==============================================  ==============================  ==============================

@@ -103,9 +103,14 @@ Open and weak items:
   the Liberty arcs through the macros are estimates.
 - The design holds about 122,000 standard cells against the planned 50,000
   (section Size).
-- The size correction was not put to a separate review by reviewers outside
-  the work. Its cases were worked against the plan's budgets and are listed
-  in the design review record, section "Changes after the review".
+- The review of the size correction (design review record, section "Changes
+  after the review") left two findings open. The placed design holds 121,834
+  cells, above the 100,000 that the limits file's comment calls a ceiling,
+  while the sign-off command reads that setting as the planned size and
+  bounds synthesised cells, buffers and ties aside, at 150,000 (109,230 in
+  N1) (C1). No script checks that
+  every macro input comes from a register within 20 um, and only the timing
+  of those paths is judged (C8).
 
 **RTL freeze** is declared at commit 8da2ddc, the last RTL change (the
 multiplier split of P10). None was made since.
