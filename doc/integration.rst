@@ -19,22 +19,24 @@ the pin sides above hold. The die is 5,070 sites of 0.054 um wide and 676 rows
 of 0.27 um tall, and its origin must sit on both grids to keep the pins on
 the M4 and M5 tracks.
 
-Figures in this document come from run M1 (``make signoff`` from a clean
-checkout of 49c5c0f) and the project's check scripts on its database (run
-C22). The views are those of run H1, written from a copy of the M1 build. Figures that rest on the typical-only SRAM
-views are marked as estimates and listed in section `Estimates`_.
+Figures in this document come from run REL1, the release run: ``make
+signoff`` from a clean checkout of ab67d48, with the project's check scripts
+that it runs on the final database, and ``make handoff`` on the same build,
+which wrote the views and the package. Figures that rest on the typical-only
+SRAM views are marked as estimates and listed in section `Estimates`_.
 
 Pins
 ====
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. Each is 0.024 um wide and 0.084 um deep, at a pitch of
-0.096 um. Positions are pin centres from the lower left corner of the die,
-read from the final database of M1, whose pins the LEF of V1 repeats. Along
-the west and east edges the pins are listed from south to north, along the
-north and south edges from west to east. The order within a group was
-chosen by the pin placer of the floorplan stage inside the region that the
-floorplan script gives the group.
+south edges. Each is 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um.
+Positions are pin centres from the lower left corner of the die, read from the
+final database of M1. The pin section of REL1's DEF is identical to M1's, and
+the package's LEF is written from REL1's database. Along the west and east
+edges the pins are listed from south to north, along the north and south edges
+from west to east. The order within a group was chosen by the pin placer of
+the floorplan stage inside the region that the floorplan script gives the
+group.
 
 The following table gives the west edge. The two lane groups are kept
 together and are 0.288 um apart.
@@ -112,24 +114,24 @@ Clocks
 The four clocks are asynchronous to each other, and the chip needs no phase
 or frequency relation between them. The following table gives what the chip
 must supply, as the constraints set it, and the mean clock arrival at the
-block's registers in M1, against which the stream and register port budgets
+block's registers in REL1, against which the stream and register port budgets
 count.
 
 =========  ==========  ==========  ==========  =============================
 Clock      Period,     Period,     Unc. s / h  Mean arrival at registers,
            func        shift       (ps)        SS / TT / FF (ps)
 =========  ==========  ==========  ==========  =============================
-core_clk   1.000 ns    10.0 ns     30 / 10     277.8 / 218.3 / 185.3
+core_clk   1.000 ns    10.0 ns     30 / 10     277.9 / 218.3 / 185.3
 fclk_a     2.0345 ns   10.0 ns     40 / 10     91.1 / 76.7 / 69.7
 fclk_b     2.0345 ns   10.0 ns     40 / 10     86.5 / 71.5 / 64.1
-ctl_clk    10.0 ns     10.0 ns     300 / 10    115.4 / 87.6 / 72.8
+ctl_clk    10.0 ns     10.0 ns     300 / 10    115.9 / 88.0 / 73.3
 =========  ==========  ==========  ==========  =============================
 
 fclk_a and fclk_b are forwarded by the PHY with their lanes, and both edges
 carry data, so the chip must route each lane's data and frame pins as one
 group with its clock. The constraints assume a 50% duty cycle on every
-clock. The block's trees were measured in C22 at SS:
-core_clk insertion 312.8 ps and skew 61.9 ps, fclk_a insertion 109.4 ps
+clock. The clock tree script of REL1 measured the block's trees at SS:
+core_clk insertion 313.3 ps and skew 62.5 ps, fclk_a insertion 109.4 ps
 with a spread of 9.8 ps at the capture flops, and fclk_b 102.4 ps with
 7.9 ps.
 
@@ -158,8 +160,8 @@ lane_b_rst_n  fclk_b, core_clk
 ============  ==================================
 
 The path from each reset pin to its synchronizers is bounded by
-``set_max_delay 1000 -ignore_clock_latency`` without a hold check. M1 met it
-with a recovery slack of +719 ps at SS. In shift mode every reset pin must be
+``set_max_delay 1000 -ignore_clock_latency`` without a hold check. REL1 met
+it with a recovery slack of +719.4 ps at SS. In shift mode every reset pin must be
 held high.
 
 Port budgets
@@ -246,10 +248,11 @@ derates 0.95 early and 1.05 late on cells and nets   yes     yes
 derates 0.90 early and 1.10 late on the SRAM macros  yes     yes
 ===================================================  ======  ======
 
-In M1 the port budgets were met at SS, TT and FF in both modes. The least
-output slack in the functional mode was +185.8 ps for setup at SS
-(m_axis_b_tvalid) and +51.7 ps for hold at FF (scan_out[4]). The least lane
-margin was +71.4 ps, for lane_b setup at the rising edge at SS (C22).
+In REL1 the port budgets were met at SS, TT and FF in both modes. The least
+output slack in the functional mode was +185.9 ps for setup at SS
+(m_axis_b_tvalid) and +60.2 ps for hold at FF (scan_out[4]). The least lane
+margin was +71.4 ps, for lane_b setup at the rising edge at SS (lane timing
+script of REL1).
 
 Power
 =====
@@ -262,13 +265,13 @@ the first VSS strap x = 8.14 to 9.14 um. M8 carries the horizontal straps
 below them.
 
 The static drop limit of the block is 2% of the supply per rail. The sign-off
-ir check of M1 gave the following drops, at 104.1 mW on the workload
+ir check of REL1 gave the following drops, at 104.1 mW on the workload
 testbench run at SS (0.63 V, 100 C) in the functional mode.
 
 =====  =========  =======  ==================================
 Rail   Drop (mV)  Drop     Worst place
 =====  =========  =======  ==================================
-VDD    4.31       0.68%    backlog B bank 1, (39.17, 23.33) um
+VDD    4.32       0.68%    backlog B bank 1, (39.17, 23.33) um
 VSS    4.44       0.70%    backlog B bank 3, (60.89, 22.94) um
 =====  =========  =======  ==================================
 
@@ -276,8 +279,8 @@ The analysis held each of the 37 pin shapes of each net on M9 at an ideal
 supply along its whole length, because the configuration names no other
 sources. The chip grid must therefore bring the supply to every strap, and
 its drop up to the straps adds to the block's. The block limit of 2% covers
-the drop inside the block only, from the M9 straps to the cells, and M1 used
-0.70% of it. A chip that feeds fewer points of the straps adds drop inside
+the drop inside the block only, from the M9 straps to the cells, and REL1
+used 0.70% of it. A chip that feeds fewer points of the straps adds drop inside
 the block that these figures do not include. At 104.1 mW and 0.63 V the
 block draws about 165 mA (an estimate, as the power is).
 
@@ -286,8 +289,8 @@ The 104.1 mW is an estimate. It holds 74.2 mW of macro power, taken as
 the typical Liberty power, and 29.9 mW of standard-cell power. The idle-power
 script times the workload testbench run over its own window and gave
 34.0 mW of standard-cell power at full load and 3.89 mW in standby (both
-lanes stopped, core_clk running), an idle ratio of 11.44% against the limit
-of 15% (C22).
+lanes stopped, core_clk running), an idle ratio of 11.43% against the limit
+of 15% (REL1).
 
 Scan
 ====
@@ -298,8 +301,8 @@ scan input of every scan flop and opens every clock gate. Both must be held
 at 0 in functional mode. Only the shift is timed. No mode times test_mode at
 1 with scan_en at 0, and the capture cycle is therefore untimed.
 
-The following table gives the chains of M1 (scan stage chain list, checked by
-the scan shift simulation of C22). Each scan flop feeds the next through its
+The following table gives the chains of REL1 (scan stage chain list, checked
+by the scan shift simulation of REL1). Each scan flop feeds the next through its
 inverting output, and a chain with an odd number of flops inverts the data
 that passes through it.
 
@@ -362,9 +365,9 @@ no clock edge through an ICG whose SE pin is held at 1, which would leave
 every core_clk scan port without an arc, so the shift session holds SE at 0
 with the enable free, which times the same clock arc through the gate.
 
-Run H1 wrote every view from a copy of M1's build. Its func views replace
-those of V1, which were written with the driving cell in the session, so
-that their input arcs held the delay of a BUFx2_ASAP7_75t_L.
+Run REL1 wrote every view from its own final database. These func views
+replace those of V1, which were written with the driving cell in the
+session, so that their input arcs held the delay of a BUFx2_ASAP7_75t_L.
 
 Hand-off package
 ----------------
@@ -400,9 +403,9 @@ and the ``source`` line must point to that copy where the command is not
 installed. They read one variable,
 ``::clock_tree_built``. Set to 1 after the clock tree, it propagates the
 clocks and moves the budgets to the mean arrival. Unset, they time ideal
-clocks, for use before the tree only. H1 built the package from the copy
-of M1's build (53 files, 632 MB) in 13 min 30 s, most of it in the six
-Liberty sessions.
+clocks, for use before the tree only. REL1 built the package from its own
+build (54 files, 632 MB, with a clean work tree) in 15 min, most of it in
+the six Liberty sessions.
 
 Estimates
 =========

@@ -45,6 +45,7 @@ M1    49c5c0f     final   +2.6       0.0       +7.5       0       0         26,0
 N1    a10b5b6     droute  -8.1       -0.016    -5.6       0       0         n/a              frozen outline, router converged in 8
 N1    a10b5b6     eco     +1.5       0.0       +5.0       0       0         n/a              21 hold buffers, router 2,701 to 0
 N1    a10b5b6     final   +1.5       0.0       +7.5       0       0         26,042 design    make signoff, clean checkout, by lock
+REL1  ab67d48     final   +1.5       0.0       +7.5       0       0         26,042 design    release run, N1's design byte for byte
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -138,6 +139,13 @@ H1    a10b5b6+    ``make handoff`` on a copy of M1's build, with the
                   "changed since sign-off: tb/dalkey_ddc_tb.sv", since M1's
                   sign-off read the earlier testbench; with that file
                   restored in the copy, 53 files (632 MB) in 3 s
+DS5   a10b5b6     ``--only drc --seed 6 -j 3`` on N1's GDS: 107 windows,
+                  pass, no judged marker (1,788 s)
+DS6   a10b5b6     ``--only drc --seed 7 -j 3``: as DS5 (1,835 s)
+DS7   a10b5b6     ``--only drc --seed 8 -j 3``: as DS5 (1,913 s)
+DS8   a10b5b6     ``--only drc --seed 9 -j 3``: as DS5 (1,839 s); N1 and DS5
+                  to DS8 together covered 288 of the 532 windows of N1's
+                  GDS, which REL1 wrote again (release record)
 ====  ==========  =========================================================
 
 The whole runs of the sign-off command are listed below.
@@ -145,6 +153,12 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+REL1  ab67d48     the release run: ``make signoff THREADS=8
+                  SIGNOFF_ARGS=--record`` on a clean checkout beside the
+                  locked limits (4 h 44 min): SIGNOFF PASS, 28 checks pass,
+                  N1's design and figures byte for byte; then ``make
+                  handoff`` and ``signoff run --release`` on its build
+                  (release record)
 N1    a10b5b6     ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
                   clean checkout beside the locked limits, every stage
                   rebuilt (4 h 35 min): SIGNOFF PASS, 28 checks pass, lock
@@ -259,6 +273,8 @@ C23   a10b5b6     the own scripts of N1, beside its sign-off command: all
                   pass (skew 62.5 ps at SS, insertion 313.3 ps, lane least
                   +71.4 ps, idle 11.43% at SS and 8.31% at TT, 5.4% SLVT,
                   floorplan and scan 54 of 54, AGC mutant proof)
+C24   ab67d48     the own scripts of REL1, beside its sign-off command: all
+                  pass, log equal to C23's apart from the work folder
 ====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
@@ -299,6 +315,8 @@ Clean build                                M1, C22, V1, W3, R5 and R6: make sign
 Closure                                    R7, R8, Q1, PX1, OL1, SL1, AG1, DS1 to DS4, N1:
                                            rtl check, parasitics, frozen outline, weak
                                            checks, clean build of the closure
+Release 1.0: release run REL1              REL1, C24, DS5 to DS8: the release run and
+                                           the DRC draws on its GDS
 =========================================  =============================================
 
 Surviving mutants

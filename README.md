@@ -10,8 +10,8 @@ die of 273.78 x 182.52 um.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run N1, written by the final stage and
-reduced by `make readme-picture`. Network A's macros line the north edge and
+The picture is the routed design of run REL1, the release run, written by
+the final stage and reduced by `make readme-picture`. Network A's macros line the north edge and
 network B's the south edge, with the lanes on the west, the streams on the
 east, and the context buses of both networks crossing the die between the two
 context macros.
@@ -19,15 +19,15 @@ context macros.
 ## Targets and results
 
 The following table gives each target of the specification against the
-result of run N1, `make signoff` from a clean checkout of a10b5b6 (section
-Status). The SRAM macros are the kit's abstract fakeram models, whose timing
+result of run REL1, `make signoff` from a clean checkout of ab67d48, the
+release commit (section Release 1.0). The SRAM macros are the kit's abstract fakeram models, whose timing
 and power views are typical only and are read at every corner. Figures
 marked as estimates rest on those views: the timing of paths that start or
 end at a macro, and the power and IR drop. The sign-off command adds the
 specification's macro power (3 mW for each 256x32 macro, 5 mW for each of the
 others) to each macro's typical Liberty power.
 
-| Target | Limit | Result (N1) | Check |
+| Target | Limit | Result (REL1) | Check |
 |---|---|---|---|
 | Routed setup at SS, every mode | met | met: core_clk +1.5 ps at SS (HB3 pre-sum); paths at the macros are estimates | sign-off slack |
 | Routed hold, every corner and mode | met | met: +7.5 ps at FF; paths at the macros are estimates | sign-off slack |
@@ -44,7 +44,7 @@ others) to each macro's typical Liberty power.
 | Outline | 1.5:1 rectangle from 52% starting utilization, frozen at RTL freeze | 273.78 x 182.52 um die, 660 rows; 54.67% utilization at the end | project script: floorplan |
 | Power at SS, workload | estimate | estimate: 104.1 mW, of which 74.2 mW macros | sign-off power |
 | Static IR drop at SS | <= 2% per rail | estimate: 0.70% (4.44 mV) on the worse rail, fed over the M9 pins | sign-off ir |
-| DRC, LVS, routing rules | clean | clean (DRC on the 107 sampled windows) | sign-off drc, lvs, routing |
+| DRC, LVS, routing rules | clean | clean (DRC on the 107 sampled windows; 288 of 532 windows with four more draws) | sign-off drc, lvs, routing |
 | Logic equivalence | final netlist equals RTL and synthesis | rtl 6 of 6, equiv 6 of 6 | sign-off rtl, equiv |
 | Coverage | >= 90% lines and branches | 99.40% lines, 99.36% branches | sign-off coverage |
 | Mutants | >= 85% of 30, >= 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants |
@@ -53,17 +53,19 @@ others) to each macro's typical Liberty power.
 
 ## Status
 
-**SIGNOFF PASS.** Run N1 is `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-from a clean checkout of commit a10b5b6, laid beside the locked limits, with an
-empty build folder (4 h 35 min). Every stage from synthesis to GDS ran, the
-ECO round included, then the sign-off command with every check in the func
-and shift modes at SS, TT and FF. Its verdict is "SIGNOFF PASS dalkey_ddc: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record".
-The lock check compared the locked limits and passed, and record wrote the
-run's figures to runs/signoff.csv. Every project script ran beside it and
-passed, the AGC mutant proof included. The figures of this README come from
-N1 (runs/excerpts/n1_signoff_summary.txt and n1_own_checks_summary.txt), and
-later commits changed only documents, the views and the hand-off target.
+**SIGNOFF PASS.** Run REL1, the release run, is `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit ab67d48, laid beside
+the locked limits, with an empty build folder (4 h 44 min). Every stage from
+synthesis to GDS ran, the ECO round included, then the sign-off command with
+every check in the func and shift modes at SS, TT and FF. Its verdict is
+"SIGNOFF PASS dalkey_ddc: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record". The lock check compared the locked limits and passed,
+and record wrote the run's figures to runs/signoff.csv. Every project script
+ran beside it and passed, the AGC mutant proof included. The figures of this
+README come from REL1 (runs/excerpts/rel1_signoff_summary.txt and
+rel1_own_checks_summary.txt, release record). REL1 rebuilt the design of N1
+(a10b5b6) exactly: the same netlist, routed DEF and figures, and a GDS equal
+to N1's apart from its dates.
 
 What each closed item rests on:
 
@@ -85,45 +87,72 @@ What each closed item rests on:
   exactly 1,002 samples in a full slice (SL1). This follows the frozen RTL.
 - The AGC mutant that survives the bench is proved equal to the design at
   every port and in its saved context word (AG1, `make check-agc-mutant`).
-- DRC samples 107 of the 532 windows a run. Four more seeds found no marker,
-  and the five draws covered 309 windows (DS1 to DS4).
-
-Open and weak items:
-
-- Release 1.0 has not been made (section Release 1.0).
-- DRC has not run on 223 of the die's 532 windows.
-- The worst routed path was left as it is. In N1 it ends at
-  `u_engine.u_hb3.g_multiply[1].pre_sum_q[16]` (HB3 pre-sum), whose capture
-  clock arrives 63 ps ahead of its launch clock (237.5 against 300.5 ps), with
-  +1.5 ps of setup margin.
-- Full slices start 1,025 cycles apart, as the frozen RTL counts them. A
-  1,024-cycle period from one switch decision to the next would need an RTL
-  change.
-- The SRAM views are typical only, so macro-path timing, power, IR drop and
-  the Liberty arcs through the macros are estimates.
-- The design holds about 122,000 standard cells against the planned 50,000
-  (section Size).
-- The review of the size correction (design review record, section "Changes
-  after the review") left two findings open. The placed design holds 121,834
-  cells, above the 100,000 that the limits file's comment calls a ceiling,
-  while the sign-off command reads that setting as the planned size and
-  bounds synthesised cells, buffers and ties aside, at 150,000 (109,230 in
-  N1) (C1). No script checks that
-  every macro input comes from a register within 20 um, and only the timing
-  of those paths is judged (C8).
+- DRC samples 107 of the 532 windows a run. On the GDS of N1, which REL1
+  wrote again, four more seeds found no marker, and the five draws covered
+  288 windows (DS5 to DS8, release record). Four seeds on M1's GDS, whose
+  routing differs in detail, found none either (DS1 to DS4).
 
 **RTL freeze** is declared at commit 8da2ddc, the last RTL change (the
 multiplier split of P10). None was made since.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It will be the commit on which one clean
-checkout beside the locked limits runs `make signoff THREADS=8
-SIGNOFF_ARGS=--record`, `make handoff` and `signoff run
-signoff/dalkey_ddc.toml --release` on the same build, and this section will
-then give that commit, the run, each verdict as printed and every open item.
-N1 ran `make signoff` only, on a10b5b6, before the hand-off target could
-build its shift-mode views.
+Release 1.0 is commit ab67d48. Run REL1 made it from a fresh clone of that
+commit beside the locked limits, on one build, with three commands
+(release record):
+
+| Command | Verdict as printed |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_ARGS=--record` | SIGNOFF PASS dalkey_ddc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (4 h 44 min, exit 0) |
+| `make handoff THREADS=8 HANDOFF_RUN=REL1` | run REL1, commit ab67d489a751, tree clean; wrote build/dalkey_ddc/handoff: 54 files, 632M (15 min, exit 0) |
+| `signoff run signoff/dalkey_ddc.toml --release` | SIGNOFF PASS dalkey_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (44 min, exit 0; record compared 21 of 21, lock compared) |
+
+Signed off: the block as the sign-off command judges it, every check of the
+configuration in both modes at the three corners, with the lock compared.
+The project scripts' targets (clock tree, lane timing, idle ratio, Vt mix,
+floorplan and scan rules, scan shift, four-state reset) passed beside it,
+and they are the project's own checks, not part of the sign-off verdict.
+
+Not signed off, and open:
+
+- DRC has not run on 244 of the 532 windows of the released GDS. A run of the
+  check draws 107 windows, and five draws on this GDS covered 288 (DS5 to
+  DS8).
+- The worst routed path was left as it is, because a fix at its cause (the
+  branch of those registers in the clock tree, or the mapping of the adder)
+  needs a trial through routing of its own. In REL1 it ends at
+  `u_engine.u_hb3.g_multiply[1].pre_sum_q[16]` (HB3 pre-sum), whose capture
+  clock arrives 63 ps ahead of its launch clock (237.5 against 300.5 ps), with
+  +1.5 ps of setup margin.
+- The SRAM views are typical only, so macro-path timing, power, IR drop and
+  the Liberty arcs through the macros are estimates.
+- Full slices start 1,025 cycles apart, as the frozen RTL counts them. A
+  1,024-cycle period from one switch decision to the next would need an RTL
+  change.
+- The specification's context-switch text numbers cycle 0 as the cycle after
+  the last outgoing sample, while SWITCH_TIME_MAX counts 24 cycles from the
+  last outgoing sample to the first incoming one. One of the two is off by
+  one, and it was not settled against the RTL.
+- The design holds about 122,000 standard cells against the planned 50,000
+  (section Size). The review of the size correction (design review record,
+  section "Changes after the review") left two findings open. The placed
+  design holds 121,834 cells, above the 100,000 that the limits file's comment
+  calls a ceiling, while the sign-off command reads that setting as the
+  planned size and bounds synthesised cells, buffers and ties aside, at
+  150,000 (109,230 in REL1) (C1). No script checks that every macro input
+  comes from a register within 20 um, and only the timing of those paths is
+  judged (C8). That review was written after the release commit.
+- The constraints source the sign-off command's `sdc.tcl` by its absolute
+  path. The package holds a copy, and the integration notes say to repoint the
+  line.
+- On a clean checkout `make views` and `make handoff` stop with "run make
+  signoff first", because the views do not make the final database a
+  prerequisite, so that a hand-off with another thread count can't rebuild the
+  flow.
+
+Later commits add the release run's record, excerpts and figures, the
+integration notes' figures from it, and the review of the size correction in
+the design review record. They change no stage input and no check.
 
 ## Size
 
