@@ -2,7 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 50,000 placed instances, held as a ceiling of twice that
+# planned cells: synthesis may hold 1.5 times this, buffers and ties aside.
+# The statement of work estimated about 50,000 placed instances. Trial
+# synthesis gave about 110,000 cells, and the placed design holds about
+# 120,000 standard cells.
 cells = 100000
 
 [limits]
