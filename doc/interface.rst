@@ -57,6 +57,11 @@ clock it must send at least two more full clock cycles after the last edge of
 its last sample, with the frame bit low. A sample sent without them is held
 until the clock restarts, and the 2 us latency bound does not apply to it.
 
+After a lane's reset (``lane_a_rst_n`` or ``lane_b_rst_n``) or ``core_rst_n``
+is released, and after its forwarded clock restarts following a lane reset
+given while the clock was stopped, the lane takes every sample whose edge 0 is
+the fourth rising edge of its clock or later. An earlier sample may be lost.
+
 Streams
 =======
 
@@ -91,18 +96,24 @@ edge of ctl_clk:
 
 The request is taken at the first edge that samples ``cfg_req`` high while
 ``cfg_ack`` is low, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are
-captured at that edge. With core_clk at 1.0 GHz, ``cfg_ack`` rises at the
-third ctl_clk edge after the one that takes the request. With core_clk stopped, the request waits,
-``cfg_ack`` low, until the clock runs again (``+test=registers``).
+captured at that edge. An edge at which ``core_rst_n`` or ``ctl_rst_n`` is
+low, or one before the fourth rising edge of ctl_clk after its release (the
+fifth, if the release meets an edge), may not take a request. A request may
+be withdrawn only after it has been taken, so one raised in that time must
+stay raised until ``cfg_ack`` rises. With core_clk at 1.0 GHz, ``cfg_ack``
+rises at the third ctl_clk edge after the one that takes the request. With
+core_clk stopped, the request waits, ``cfg_ack`` low, until the clock runs
+again (``+test=registers``).
 ``cfg_ack`` and ``cfg_rdata`` are zero after either reset.
 
-The port holds one request at a time, and the bank performs requests in the
-order in which the master issues them. A request is either a read or a
-write, and a write leaves ``cfg_rdata`` unchanged. A request that
-is withdrawn before ``cfg_ack`` rises is still performed, and ``cfg_ack`` is
-then high for one cycle. Every request is acknowledged, a write to a
-read-only register or an unmapped address included. No read has a side
-effect.
+A request is open from the edge that takes it to the edge at which
+``cfg_ack`` rises. The port holds one request at a time, and the bank
+performs requests in the order in which the master issues them. A request
+is either a read or a write, and a write leaves ``cfg_rdata`` unchanged. A
+request that is withdrawn after it has been taken but before ``cfg_ack``
+rises is still performed, and ``cfg_ack`` is then high for one cycle. Every
+request is acknowledged, a write to a read-only register or an unmapped
+address included. No read has a side effect.
 
 Register map
 ------------
@@ -121,10 +132,11 @@ Addr     Name             Access  Reset       Function
 0x00     ID               RO      0x44444301  block identifier
 0x01     BATCH_THRESHOLD  RW      256         [10:0] backlog fill that makes a waiting network
                                               ready, used as 1 when 0 and as 1024 above 1024
-0x02     SWITCH_COUNT     RO      0           context switches since core reset, wrapping
-0x03     SWITCH_TIME_MAX  RO      0           [7:0] longest switch, in cycles from the last
-                                              outgoing sample (or from the marker, after
-                                              an idle slot) to the first incoming one
+0x02     SWITCH_COUNT     RO      0           switches to the other network and restarts after a
+                                              network reset in its own slice, wrapping. The
+                                              first service after core reset is not counted
+0x03     SWITCH_TIME_MAX  RO      0           [7:0] longest switch, in cycles from cycle 0 of the
+                                              switch to the first incoming sample's issue
 0x04     CONTEXT_VALID    RO      0           [0] network A, [1] network B
 =======  ===============  ======  ==========  ====================================================
 
@@ -161,7 +173,8 @@ nothing.
 A read returns the value that the register holds in the core_clk cycle in
 which the access is performed. SAMPLE_COUNT and SWITCH_COUNT count each
 issue or switch one cycle after it, so a read can miss the one of the cycle
-before.
+before. After an NCO_FREQ write, FREQ_CHANGE_SAMPLE keeps its previous value
+until the sample at which the write takes effect is issued.
 
 Resets
 ======
@@ -196,11 +209,17 @@ lane_b_rst_n  as lane_a_rst_n for network B       as lane_a_rst_n for network A 
 While a reset is asserted, no port accepts a transfer from the logic behind
 it:
 
-- core reset: the streams stop as section `Streams`_ gives, ``cfg_ack``
-  stays low, and a request that is open or raised is held and
-  performed on the reset registers after the reset ends. An acknowledge that
-  is high when the reset reaches the ctl end is withdrawn, and a request
-  still raised then is performed again;
+- core reset: the streams stop as section `Streams`_ gives. The ctl end of
+  the register port registers the reset at the first rising edge of ctl_clk
+  after ``core_rst_n`` falls, or at the next one if the fall meets that
+  edge, and ``cfg_ack`` stays low from the following edge until the reset
+  ends. A request that is still open at the registering edge, withdrawn or
+  not, and a request raised during the reset, are held and performed on the
+  reset registers after the reset ends, each with one acknowledge. A request
+  acknowledged at the registering edge or before it was performed before the
+  reset, which clears its result with every other register. An acknowledge
+  that is high at the registering edge is withdrawn, and a request still
+  raised then is performed again;
 - ctl reset: no request is taken, and a request that was open is dropped
   without an acknowledge. The core may already have performed it, so a
   dropped write may have taken effect. A write raised again leaves the same
@@ -212,8 +231,9 @@ it:
   forwarded clock is stopped clears the core side at once and the lane side
   at the first edges after the clock restarts.
 
-A request raised in the first ctl_clk cycle after a core or ctl reset ends is
-performed, and the first read after a core reset returns the reset values.
+A request raised in the first ctl_clk cycle after a core or ctl reset ends,
+and held until ``cfg_ack`` rises, is performed (section `Protocol`_). The
+first read after a core reset returns the reset values.
 ``+test=resets`` applies each reset alone in traffic, and
 ``+test=reset_timing`` applies every reset at its minimum length, alone,
 together and staggered, at offsets across a register transfer and across a
@@ -231,7 +251,9 @@ When the backlog is full, each sample arriving from the lane is
 discarded, the overflow flag is set and the dropped-sample count rises by
 one. The older samples are kept and leave in order once the stream moves.
 The other network loses no sample (``+test=backpressure``). The 2 us
-latency bound holds only without back-pressure.
+latency bound applies to both networks, to a sample that reaches the pins at
+least 4.3 us after back-pressure on either stream ended (specification,
+section Latency and load).
 
 The lane FIFO of 8 samples fills only while the core is in reset or core_clk
 is stopped. A sample that finds it full is discarded without being counted.
@@ -254,6 +276,8 @@ write of TIMING_INTERVAL, gains or    takes effect at a sample that depends on t
 AGC target against the engine         the order is free, so a test that needs exact results
                                       writes them while the network's lane is paused and its
                                       backlog is empty
+write of TIMING_GAINS or AGC_GAINS    each field takes effect at a sample of its own, and the
+against the engine                    order of the two fields is free
 write of BATCH_THRESHOLD against      used by the scheduler two core_clk cycles after the write;
 the scheduler                         the order against its decisions is free
 write of NCO_FREQ against a switch    takes effect at the sample given in FREQ_CHANGE_SAMPLE
@@ -271,7 +295,9 @@ back-pressure against a slice end     the held network's slice ends (section `Ba
 lane reset against its own slice      the slice ends with a switch marker, and the network
                                       restarts from its reset state with the next sample
 lane reset against output in flight   samples already issued complete and leave on the stream
-core reset against an open request    the request is performed after the reset ends
+core reset against an open request    the request is performed after the reset ends, unless
+                                      ``cfg_ack`` rises at the edge that registers the reset
+                                      (section `Resets`_)
 ctl reset against an open request     the request is dropped, and the core may already have
                                       performed it
 ====================================  ==========================================================

@@ -269,6 +269,10 @@ The loop uses each error 16 outputs later, ``g[j] = e[j-16]``, with
 
 ``T[0] = clamp(TNOM, 2^22, 2^23 - 1)``
 
+T[0] takes the TNOM written before the network's first sample after its reset
+is issued. A write made after that sample has reached the resampler does not
+change T[0], and one made in between may or may not.
+
 TNOM is the nominal interval (unsigned, 2 integer and 22 fraction bits), and
 KP and KI are shifts from 0 to 31, all from the network's registers. Because
 each error is used a fixed number of outputs later, the loop does not depend
@@ -331,8 +335,9 @@ Edge   Clock    lane_x_data      frame
 
 Capture flops on both edges take the data and frame pins within 15 um of the
 pins. A rising edge with the frame bit high starts a sample, and a partial
-sample is then discarded. A frame bit seen on a falling edge, or a new frame
-before edge 3 of a sample, sets the network's framing-error flag. A lane with
+sample is then discarded. A new frame before edge 3 of a sample sets the
+network's framing-error flag. A frame bit seen on a falling edge also sets the
+flag, but it leaves the sample in progress, which is kept. A lane with
 its frame bit low carries no samples. Each complete sample is written into an
 8-entry Gray-pointer FIFO, read in core_clk. The core side reads the FIFO
 faster than a lane can fill it, so it fills only while the core is in reset
@@ -351,10 +356,10 @@ count rises by one. The older samples are kept.
 Engine and context sequencer
 ----------------------------
 
-The sequencer issues one sample per cycle of the active network, or a switch
-marker, or nothing. Each sample carries its network tag and its network's
-decimation through the engine. The following table gives each unit's
-pipeline position, as cycles after the sample leaves the issue register.
+In each cycle the sequencer issues one sample of the active network or none.
+Each sample carries its network tag and its network's decimation through the
+engine. The following table gives each unit's pipeline position, as cycles
+after the sample leaves the issue register.
 
 ==================  ========  =================  ==================
 Unit                Input at  State last used    Output at
@@ -394,8 +399,11 @@ taken three cycles ahead of cycle 0 of the wavefront, because a backlog read
 takes four cycles to issue a sample. The active network can take a backlog
 read in counted cycles 22 to 1,023, one a cycle while it has work. The
 decision that ends a full slice is taken in the next cycle, when the count
-reaches 1,024, and is not counted itself. A full slice therefore issues
-exactly 1,002 samples, and full slices start 1,025 cycles apart.
+reaches 1,024, and is not counted itself. A full slice after a switch
+therefore issues exactly 1,002 samples, and full slices start 1,025 cycles
+apart. When the other network is not ready at the end of a slice, there is no
+decision and no wavefront. The active network's reads then go on without a
+gap, and a slice holds up to 1,024 samples.
 
 A slice lasts at least
 64 cycles from its switch marker, counting empty slots, so that one switch's
@@ -407,12 +415,15 @@ Context switch
 --------------
 
 Only state that carries from one sample to the next is context. It fills 18
-words of 256 bits per network. A switch is a wavefront: the marker is issued
-in the cycle after the outgoing network's last sample (cycle 0), and each word
-is swapped at a fixed cycle, after the last outgoing sample has finished with
-that state and before the first incoming sample needs it. The first incoming
-sample is issued at cycle 24. At the swap cycle the unit loads the restored
-word and captures its old contents for the save.
+words of 256 bits per network. A switch is a wavefront behind a marker that
+takes no issue slot of its own. The outgoing network's last sample is issued
+in cycle 0 of the wavefront at the latest, and the last sample of a full slice
+is issued exactly then. Each word is swapped at a fixed cycle, after the last
+outgoing sample has finished with that state and before the first incoming
+sample needs it. The first incoming sample is issued at cycle 24, so after a
+full slice a switch takes 24 cycles from issue to issue, the count that
+SWITCH_TIME_MAX reports. At the swap cycle the unit loads the restored word
+and captures its old contents for the save.
 
 The restore of word w is read from the incoming network's macro five cycles
 before its swap cycle, and its save is written to the outgoing network's
@@ -481,6 +492,11 @@ no complete word is buffered, so no sample waits for the next slice. The
 stream follows AXI4-Stream: data is offered with tvalid and held until the
 cycle in which tready is also high.
 
+The reader fetches ahead of the stream. Behind a held stream, up to 10
+samples therefore wait outside the 1,024 places: four words in the reader and
+one sample each in the skid and stream registers. They must be counted when
+the margin of 32 free places is checked at the ports.
+
 Register port
 -------------
 
@@ -495,7 +511,8 @@ Latency and load
 One lane delivers a sample every two fclk cycles, 4.069 ns, so both lanes
 give 491.52 Msps against the engine's 1,000 Msps, a load of 49%. A slice of
 one network drains its backlog at one sample a cycle while it fills at 0.246
-a cycle.
+a cycle. The latency of an output is measured from edge 0 of the input
+sample that completes it to the cycle in which the stream takes it.
 
 Without back-pressure, a waiting network becomes ready after at most 512
 cycles, when it holds about 126 samples. The active network then drains its
@@ -504,6 +521,12 @@ and output buffer add about 60 cycles. The worst pin-to-stream latency is
 therefore about 800 ns, below the 2 us limit, and a backlog holds at most
 about 300 of its 1,024 samples. The workload testbench run measured a worst latency
 of 614.8 ns (run N1).
+
+After back-pressure both backlogs may be full, and full slices of 1,002
+samples every 1,025 cycles, while the two lanes add about 504 in that time,
+clear the 2,048 samples in about 4.1 slices. With up to 64 cycles for a held
+output buffer to regain room, both backlogs are back at their normal level,
+and the output buffers empty, about 4.3 us after the streams move again.
 
 Floorplan
 =========

@@ -38,7 +38,7 @@ others) to each macro's typical Liberty power.
 | Throughput, both lanes | >= 491 Msps | 491.52 Msps | sign-off bench (workload) |
 | Pin-to-stream latency | <= 2,000 ns | 614.8 ns | sign-off bench (workload) |
 | Context switch | <= 24 cycles | 24 cycles (SWITCH_TIME_MAX) | sign-off bench (workload) |
-| Full slice | exactly 1,002 samples | 1,002 samples | sign-off bench (backpressure) |
+| Full slice after a switch | exactly 1,002 samples | 1,002 samples | sign-off bench (backpressure) |
 | Idle standard-cell power | <= 15% of full load | 11.43% at SS (3.888 against 34.017 mW), 8.31% at TT | project script: idle power |
 | SLVT share of cells | <= 25% | 5.4% (6,540 of 121,834 standard cells) after the Vt swap | project script: Vt mix |
 | Outline | 1.5:1 rectangle from 52% starting utilization, frozen at RTL freeze | 273.78 x 182.52 um die, 660 rows; 54.67% utilization at the end | project script: floorplan |
@@ -84,7 +84,12 @@ What each closed item rests on:
   (OL1).
 - The slice count is settled in the specification (a slice counts from the
   cycle after its switch decision) and in the model, and the bench expects
-  exactly 1,002 samples in a full slice (SL1). This follows the frozen RTL.
+  exactly 1,002 samples in a full slice after a switch (SL1). This follows the
+  frozen RTL.
+- The context switch takes 24 cycles from the last outgoing sample's issue to
+  the first incoming sample's issue, as SWITCH_TIME_MAX reports (REL1). The
+  specification's context-switch text gives the same count and follows the
+  frozen RTL.
 - The AGC mutant that survives the bench is proved equal to the design at
   every port and in its saved context word (AG1, `make check-agc-mutant`).
 - DRC samples 107 of the 532 windows a run. On the GDS of N1, which REL1
@@ -129,10 +134,6 @@ Not signed off, and open:
 - Full slices start 1,025 cycles apart, as the frozen RTL counts them. A
   1,024-cycle period from one switch decision to the next would need an RTL
   change.
-- The specification's context-switch text numbers cycle 0 as the cycle after
-  the last outgoing sample, while SWITCH_TIME_MAX counts 24 cycles from the
-  last outgoing sample to the first incoming one. One of the two is off by
-  one, and it was not settled against the RTL.
 - The design holds about 122,000 standard cells against the planned 50,000
   (section Size). The review of the size correction (design review record,
   section "Changes after the review") left two findings open. The placed
