@@ -200,15 +200,85 @@ handoff: views
 	HANDOFF_RUN=$(HANDOFF_RUN) scripts/handoff.sh
 
 # =============================================================================
+# ECO 1
+# =============================================================================
+
+# The frozen sources still rebuild release 1.0, so the patch is applied to a
+# copy of them. The patched RTL is synthesized with the release's script, and
+# eco/eco1/eco.tcl copies the cones of every register input that changed into
+# the released final database.
+ECO1         := build/$(DESIGN)_eco1
+ECO1_PATCH   := eco/eco1/eco1.patch
+ECO1_SOURCES := $(ECO1)/src/patched
+ECO1_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1/design.json"))["files"]))' 2>/dev/null)
+ECO1_NETLIST := $(ECO1)/synth/$(DESIGN).v
+ECO1_DB      := $(ECO1)/final/$(DESIGN).odb
+ECO1_GDS     := $(ECO1)/final/$(DESIGN).gds
+ECO1_SPEF    := $(ECO1)/final/$(DESIGN).spef
+ECO1_SDC_DIR := $(ECO1)/src/constraints
+
+.PHONY: eco1-sources eco1-synth eco1
+
+eco1-sources: $(ECO1_SOURCES)
+eco1-synth:   $(ECO1_NETLIST)
+eco1:         $(ECO1_GDS)
+
+$(ECO1)/src.sha: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv constraints/*.sdc)) $(ECO1_PATCH),)
+
+$(ECO1_SOURCES): $(ECO1)/src.sha
+	@rm -rf $(ECO1)/src
+	@mkdir -p $(ECO1)/src
+	@cp -r rtl tb constraints $(ECO1)/src/
+	patch -s -d $(ECO1)/src -p1 < $(ECO1_PATCH)
+	@touch $@
+
+$(ECO1)/synth/inputs.sha: $(ECO1_SOURCES) FORCE
+	$(call stamp,$(ECO1_RTL) flow/synth.tcl $(SETTINGS),HB1_TAPS=$(HB1_TAPS))
+
+$(ECO1_NETLIST): $(ECO1)/synth/inputs.sha
+	$(call run_eco1_stage,synth,yosys -c flow/synth.tcl,^ERROR|Chip area)
+
+# The stage reads the release's final database, parasitics and synthesized
+# netlist, and writes the patched database, its views and its GDS
+$(ECO1)/final/inputs.sha: $(ECO1_NETLIST) $(FINAL_DB) FORCE
+	$(call stamp,$(ECO1_NETLIST) $(NETLIST) $(FINAL_DB) $(FINAL_SPEF) eco/eco1/eco.tcl eco/eco1/netlist.tcl \
+	    $(SETTINGS) $(ECO1_SDC_DIR)/func.sdc $(ECO1_SDC_DIR)/shift.sdc flow/gds.py,THREADS=$(THREADS) DROUTE_END_ITER=$(DROUTE_END_ITER))
+
+$(ECO1_DB): $(ECO1)/final/inputs.sha
+	$(call run_eco1_stage,final,openroad -no_init -no_splash -exit eco/eco1/eco.tcl,ERROR|changed registers|cells added|touched|violations|WNS|_clk |^fclk)
+	$(call run_eco1_stage,gds,$(PYTHON_EXE) flow/gds.py,ERROR|Error)
+
+$(ECO1_GDS): $(ECO1_DB)
+
+# Like run_stage, in the ECO's folder and with the ECO's inputs
+define run_eco1_stage
+	@mkdir -p $(ECO1)/$(1) $(ECO1)/logs
+	@echo "eco1 $(1): $(2)"
+	@status=0; BUILD_DIR=$(ECO1) RTL_FILES="$(ECO1_RTL)" RELEASE_DB=$(FINAL_DB) RELEASE_SPEF=$(FINAL_SPEF) \
+	    RELEASE_NETLIST=$(NETLIST) ECO_SDC_DIR=$(ECO1_SDC_DIR) $(2) > $(ECO1)/$(1)/$(1).log 2>&1 || status=$$?; \
+	cp $(ECO1)/$(1)/$(1).log $(ECO1)/logs/$(1)-$$(date +%Y%m%d-%H%M%S).log; \
+	grep -E "$(3)" $(ECO1)/$(1)/$(1).log || true; \
+	exit $$status
+	@test -s $@
+endef
+
+# =============================================================================
 # Checks
 # =============================================================================
 
 check-floorplan: $(PLACE_DB)
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
 
-check-placed: $(PLACE_DB)
-	openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 | tee $(BUILD)/place/check_placed.log
-	@! sed -n '/^sdc read begins/,/^sdc read ends/p' $(BUILD)/place/check_placed.log | grep -E 'WARNING STA|ERROR'
+# The shift mode is checked with ECO 1's constraints, which time the
+# registers behind the root clock gates; the release's do not
+check-placed: $(PLACE_DB) $(ECO1_SOURCES)
+	CHECK_MODE=func openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 \
+	    | tee $(BUILD)/place/check_placed.log
+	CHECK_MODE=shift CHECK_SDC_DIR=$(ECO1_SDC_DIR) openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 \
+	    | tee $(BUILD)/place/check_placed_shift.log
+	@! sed -n '/^sdc read begins/,/^sdc read ends/p' $(BUILD)/place/check_placed.log $(BUILD)/place/check_placed_shift.log \
+	    | grep -E 'WARNING STA|ERROR'
 
 # =============================================================================
 # Sign-off
@@ -227,16 +297,27 @@ OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-lane-timi
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
-# The own checks run beside the sign-off run: each uses one core for most of
-# its time, and neither reads the other's results. Their output goes to
-# $(BUILD)/checks/own_checks.log and is printed when both have ended. Note
-# that make -n runs this recipe too, because it names $(MAKE).
-signoff: $(FINAL_GDS)
-	@status=0; mkdir -p $(BUILD)/checks; \
+# Both levels are judged once ECO 1 is built, so that no router shares the
+# machine with a sign-off run. The two sign-off runs and the own checks of
+# both levels then run side by side; each uses one core for most of its time,
+# and none reads another's results. Their output goes to logs under each
+# level's checks folder and is printed when all have ended. Note that make -n
+# runs this recipe too, because it names $(MAKE).
+SIGNOFF_THREADS ?= 7
+
+signoff: $(FINAL_GDS) $(ECO1_GDS)
+	@status=0; mkdir -p $(BUILD)/checks $(ECO1)/checks; \
 	$(MAKE) -k own-checks > $(BUILD)/checks/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco1-own-checks > $(ECO1)/checks/own_checks.log 2>&1 & eco1_own=$$!; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    > $(BUILD)/checks/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    > $(ECO1)/checks/signoff.log 2>&1 || status=1; \
+	wait $$release || status=1; \
 	wait $$own || status=1; \
-	cat $(BUILD)/checks/own_checks.log; \
+	wait $$eco1_own || status=1; \
+	cat $(BUILD)/checks/signoff.log $(BUILD)/checks/own_checks.log; \
+	cat $(ECO1)/checks/signoff.log $(ECO1)/checks/own_checks.log; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -267,6 +348,45 @@ check-floorplan-final: $(FINAL_DB)
 check-agc-mutant:
 	scripts/agc_mutant_equiv.sh $(BUILD)/checks/agc_equiv
 
+# ECO 1 keeps the release's scan chains, and its RTL leaves the AGC as it was
+ECO1_CHECKS := eco1-check-scan-shift eco1-check-four-state eco1-check-clock-tree eco1-check-lane-timing \
+               eco1-check-idle-ratio eco1-check-vt-mix eco1-check-floorplan-final eco1-check-reset-sync
+ECO1_ENV    := BUILD_DIR=$(ECO1) CHECK_DB=$(ECO1_DB) CHECK_SPEF=$(ECO1_SPEF) CHECK_SDC_DIR=$(ECO1_SDC_DIR)
+
+.PHONY: $(ECO1_CHECKS) eco1-own-checks check-reset-sync
+
+eco1-own-checks: $(ECO1_CHECKS)
+
+eco1-check-scan-shift: $(ECO1_DB)
+	SCAN_DB=$(ECO1_DB) SCAN_CHAINS=$(CHAINS) OUT_DIR=$(ECO1)/checks/scan scripts/scan_shift.sh
+
+eco1-check-four-state: $(ECO1_SOURCES)
+	RTL_FILES="$(ECO1_RTL)" OUT_DIR=$(ECO1)/checks/four_state scripts/four_state_reset.sh
+
+eco1-check-clock-tree: $(ECO1_DB)
+	$(ECO1_ENV) openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
+
+eco1-check-lane-timing: $(ECO1_DB)
+	$(ECO1_ENV) openroad -no_init -no_splash -exit scripts/check_lane_timing.tcl
+
+eco1-check-idle-ratio: $(ECO1_DB)
+	POWER_DB=$(ECO1_DB) POWER_SPEF_SS=$(ECO1_SPEF) POWER_SPEF_TT=$(ECO1_SPEF) OUT_DIR=$(ECO1)/checks/power \
+	    scripts/idle_power.sh
+
+eco1-check-vt-mix: $(ECO1_DB)
+	$(ECO1_ENV) openroad -no_init -no_splash -exit scripts/check_vt_mix.tcl
+
+eco1-check-floorplan-final: $(ECO1_DB)
+	$(ECO1_ENV) CHECK_CHAINS=$(CHAINS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Only the asynchronous stages of a reset synchronizer take its pin. The
+# release's RTL fails this check, and ECO 1 repairs it.
+eco1-check-reset-sync: $(ECO1_SOURCES)
+	RTL_FILES="$(ECO1_RTL)" timeout 300 yosys -q -c scripts/check_reset_sync.tcl
+
+check-reset-sync:
+	timeout 300 yosys -q -c scripts/check_reset_sync.tcl
+
 # =============================================================================
 # Continuous integration
 # =============================================================================
@@ -275,20 +395,25 @@ check-agc-mutant:
 # fails, so its exit code is the verdict here.
 SIGNOFF_CI := build/signoff/ci
 
-# The function checks run beside synthesis, which uses one core for most of
-# its time
+# The function checks of both levels run beside synthesis, which uses one
+# core for most of its time
 ci:
-	$(MAKE) -j 3 ci-model ci-function ci-flow
+	$(MAKE) -j 4 ci-model ci-function ci-eco1 ci-flow
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/function -j 6
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/function -j 5
+
+ci-eco1: eco1-sources
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/eco1_function -j 5
+	$(MAKE) eco1-check-reset-sync
 
 ci-flow: check-placed
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(SIGNOFF_CI)/early -j $(THREADS)
+	signoff run signoff/$(DESIGN)_eco1.toml --early $(PLACE_DB) --out $(SIGNOFF_CI)/eco1_early -j $(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place

@@ -213,7 +213,7 @@ if {!$::clock_tree_built} {
 
 puts ""
 if {[llength $clock_slew_limits] == 0} {
-    puts "clock slew: not applicable, constraints/$mode.sdc sets no max transition on clock paths"
+    puts "clock slew: not applicable, $sdc_dir/$mode.sdc sets no max transition on clock paths"
 }
 foreach clock {core_clk fclk_a fclk_b ctl_clk} {
     if {![dict exists $clock_slew_limits $clock]} {

@@ -5,19 +5,23 @@
 source flow/settings.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/place/$design.odb"}]
+set mode     [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set sdc_dir  [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
 read_views $liberty_ss
 read_db $database
 set failures 0
 
 # Constraints match and constrain
 # The Makefile fails on any STA warning printed between these two markers,
-# because read_sdc only warns when a name matches nothing. The shift mode
-# is held to its constraints by the early sign-off run.
+# because read_sdc only warns when a name matches nothing. The kit's own
+# Liberty is read, so a clock gate held open by case analysis leaves its
+# registers unclocked here, as it does for an integrator's timer.
+puts "mode $mode, $sdc_dir/$mode.sdc"
 puts "sdc read begins"
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/$mode.sdc
 puts "sdc read ends"
 
-set report [file join $build_dir place check_setup_ci.rpt]
+set report [file join $build_dir place check_setup_${mode}_ci.rpt]
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
 set handle [open $report]
 set lines [string trim [read $handle]]

@@ -6,6 +6,7 @@ source flow/settings.tcl
 
 set database  [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final/$design.odb"}]
 set check_dir [file join $build_dir checks]
+set sdc_dir   [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
 set corners   {SS TT FF}
 
 # =============================================================================
@@ -173,7 +174,7 @@ proc clock_repeaters {port} {
 # Reads one corner's views, the database, the mode's constraints and the
 # parasitics. CHECK_SPEF names the extracted files, with %s for the corner.
 proc open_session {corner mode} {
-    global database platform clock_slew_limits
+    global database platform clock_slew_limits sdc_dir
     set_thread_count 2
     suppress_message ODB 227
     suppress_message ODB 394
@@ -201,7 +202,7 @@ proc open_session {corner mode} {
         }
         uplevel 1 [list sdc_set_max_transition {*}$args]
     }
-    read_sdc constraints/$mode.sdc
+    read_sdc $sdc_dir/$mode.sdc
 
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         set spef [format $::env(CHECK_SPEF) $corner]
