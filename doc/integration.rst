@@ -238,7 +238,10 @@ carries its reason in the constraints.
 Exception                                            func    shift
 ===================================================  ======  ======
 test_mode and scan_en held at 0 (case analysis)      yes     no
-test_mode and scan_en held at 1 (case analysis)      no      yes
+test_mode held at 1, and SE at 1 on every scan flop  no      yes
+(case analysis); scan_en itself free
+SE at 0 on every root clock gate, its enable free    no      yes
+(case analysis)
 reset pins held at 1 (case analysis)                 no      yes
 max delay 1000 ps without clock latency, and no      yes     no
 hold check, from the four reset pins
@@ -360,10 +363,13 @@ each output, and the clock insertion of each clock pin. In the func views
 the reset pins have setup arcs against every clock that they reach, and
 test_mode and scan_en have no arcs, since the mode holds them at 0.
 
-In the shift views the root clock gates are timed as open. OpenSTA passes
-no clock edge through an ICG whose SE pin is held at 1, which would leave
-every core_clk scan port without an arc, so the shift session holds SE at 0
-with the enable free, which times the same clock arc through the gate.
+In the shift mode the root clock gates are timed as open. OpenSTA passes no
+rising clock edge through an ICG whose SE pin is held at 1, which would leave
+every register behind a gate untimed and every core_clk scan port of a view
+without an arc, so the shift constraints hold SE at 0 on the gates with the
+enable free, which times the same clock arc through the gate. The release's
+shift constraints held scan_en at 1 at its port instead, and a timer reading
+them with the kit's Liberty leaves 31,104 endpoints unconstrained (run SC1).
 
 Run REL1 wrote every view from its own final database. These func views
 replace those of V1, which were written with the driving cell in the

@@ -68,10 +68,14 @@ Modes
 -----
 
 There are two modes, ``func`` and ``shift``. In ``func`` the inputs
-``test_mode`` and ``scan_en`` are held at 0. In ``shift`` both are held at 1,
-the reset pins are held high, and each of the four clocks is defined on its
-own port at 10.0 ns. Every port is then timed at 40% of its clock period, and
-the clock-domain crossings keep their functional bound.
+``test_mode`` and ``scan_en`` are held at 0. In ``shift`` ``test_mode`` is
+held at 1, every scan flop's SE pin at 1 and the reset pins high, and each of
+the four clocks is defined on its own port at 10.0 ns. The root clock gates
+pass the clock in ``shift``, but the kit's ICG gives the timer no rising-edge
+arc while its SE pin is at 1, so the constraints hold the gates' SE pins at 0
+with their enables free, which times the same clock arc. ``scan_en`` reaches
+only SE pins and is left free. Every port is then timed at 40% of its clock
+period, and the clock-domain crossings keep their functional bound.
 
 Resets
 ------
@@ -86,7 +90,11 @@ its port.
 A crossing is reset as a unit. Each end of the register port handshake and of
 each lane FIFO also takes the reset of the other end, synchronized into its
 own clock, and holds its toggles and pointers cleared while either reset is
-asserted. The FIFO reader is released only after the writer.
+asserted. The FIFO reader is released only after the writer. The ctl end of
+the register port keeps an open request over a core reset. Its busy flag is
+cleared only by a ctl reset or the acknowledge, and during a core reset its
+request toggle is held at the busy flag. The core end's copy of the toggle is
+cleared, so the core performs the request once its own reset ends.
 
 The following table gives the effect of each reset applied alone and its
 minimum length. A reset shorter than its minimum has no defined effect.
