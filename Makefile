@@ -290,7 +290,7 @@ check-placed: $(PLACE_DB) $(ECO1_SOURCES)
 FINAL_SPEF := $(BUILD)/final/$(DESIGN).spef
 CHAINS     := $(BUILD)/scan/chains.txt
 OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-lane-timing \
-              check-idle-ratio check-vt-mix check-floorplan-final check-agc-mutant
+              check-idle-ratio check-vt-mix check-floorplan-final check-agc-mutant check-switch-time
 
 .PHONY: $(OWN_CHECKS) own-checks
 
@@ -348,12 +348,18 @@ check-floorplan-final: $(FINAL_DB)
 check-agc-mutant:
 	scripts/agc_mutant_equiv.sh $(BUILD)/checks/agc_equiv
 
+# The switch time measured on the engine's issue stream, not read from
+# SWITCH_TIME_MAX
+check-switch-time:
+	OUT_DIR=$(BUILD)/checks/switch_time scripts/switch_time.sh
+
 # ECO 1 keeps the release's scan chains, and its RTL leaves the AGC as it was
 ECO1_CHECKS := eco1-check-scan-shift eco1-check-four-state eco1-check-clock-tree eco1-check-lane-timing \
-               eco1-check-idle-ratio eco1-check-vt-mix eco1-check-floorplan-final eco1-check-reset-sync
+               eco1-check-idle-ratio eco1-check-vt-mix eco1-check-floorplan-final eco1-check-reset-sync \
+               eco1-check-switch-time
 ECO1_ENV    := BUILD_DIR=$(ECO1) CHECK_DB=$(ECO1_DB) CHECK_SPEF=$(ECO1_SPEF) CHECK_SDC_DIR=$(ECO1_SDC_DIR)
 
-.PHONY: $(ECO1_CHECKS) eco1-own-checks check-reset-sync
+.PHONY: $(ECO1_CHECKS) eco1-own-checks check-reset-sync check-switch-time
 
 eco1-own-checks: $(ECO1_CHECKS)
 
@@ -387,6 +393,9 @@ eco1-check-reset-sync: $(ECO1_SOURCES)
 check-reset-sync:
 	timeout 300 yosys -q -c scripts/check_reset_sync.tcl
 
+eco1-check-switch-time: $(ECO1_SOURCES)
+	RTL_FILES="$(ECO1_RTL)" OUT_DIR=$(ECO1)/checks/switch_time scripts/switch_time.sh
+
 # =============================================================================
 # Continuous integration
 # =============================================================================
@@ -408,7 +417,7 @@ ci-function:
 
 ci-eco1: eco1-sources
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/eco1_function -j 5
-	$(MAKE) eco1-check-reset-sync
+	$(MAKE) eco1-check-reset-sync eco1-check-switch-time
 
 ci-flow: check-placed
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
