@@ -246,7 +246,7 @@ $(ECO1)/final/inputs.sha: $(ECO1_NETLIST) $(FINAL_DB) FORCE
 	    $(SETTINGS) $(ECO1_SDC_DIR)/func.sdc $(ECO1_SDC_DIR)/shift.sdc flow/gds.py,THREADS=$(THREADS) DROUTE_END_ITER=$(DROUTE_END_ITER))
 
 $(ECO1_DB): $(ECO1)/final/inputs.sha
-	$(call run_eco1_stage,final,openroad -no_init -no_splash -exit eco/eco1/eco.tcl,ERROR|changed registers|cells added|touched|violations|WNS|_clk |^fclk)
+	$(call run_eco1_stage,final,/usr/bin/time -v openroad -no_init -no_splash -exit eco/eco1/eco.tcl,ERROR|changed registers|cells added|touched|violations|WNS|_clk |^fclk|Maximum resident|Elapsed)
 	$(call run_eco1_stage,gds,$(PYTHON_EXE) flow/gds.py,ERROR|Error)
 
 $(ECO1_GDS): $(ECO1_DB)

@@ -1,5 +1,5 @@
 diff --git a/constraints/shift.sdc b/constraints/shift.sdc
-index 15f2f9c..7239206 100644
+index 15f2f9c..3369e56 100644
 --- a/constraints/shift.sdc
 +++ b/constraints/shift.sdc
 @@ -28,8 +28,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -13,12 +13,21 @@ index 15f2f9c..7239206 100644
 +# Shift mode: every clock gate is open. With SE at 1 the kit's ICG passes no
 +# rising edge in the timer, which would leave every register behind a root
 +# gate untimed, so SE is held at 0 with the enable free. That times the same
-+# CLK to GCLK arc, and scan_en itself, which reaches only SE pins, is left
-+# free.
++# CLK to GCLK arc. scan_en itself reaches only SE pins and is left free, with
++# the budget of a core_clk input.
 +set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
  # The tester holds every reset released while it shifts
  set_case_analysis 1 [get_ports {core_rst_n ctl_rst_n lane_a_rst_n lane_b_rst_n}]
  
+@@ -56,7 +62,7 @@ source /opt/signoff/sdc.tcl
+ # =============================================================================
+ 
+ set input_clocks {
+-    core_clk {m_axis_a_tready m_axis_b_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3]
++    core_clk {m_axis_a_tready m_axis_b_tready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+               scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+     fclk_a   {lane_a_data[*] lane_a_frame}
+     fclk_b   {lane_b_data[*] lane_b_frame}
 diff --git a/rtl/cdc_fifo.sv b/rtl/cdc_fifo.sv
 index b72f414..8b18e59 100644
 --- a/rtl/cdc_fifo.sv
