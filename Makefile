@@ -419,10 +419,18 @@ ci-eco1: eco1-sources
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/eco1_function -j 5
 	$(MAKE) eco1-check-reset-sync eco1-check-switch-time
 
+# Both levels' early runs read the release's placed database, since ECO 1
+# changes no port, clock, clock gate or scan flop
 ci-flow: check-placed
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(SIGNOFF_CI)/early -j $(THREADS)
-	signoff run signoff/$(DESIGN)_eco1.toml --early $(PLACE_DB) --out $(SIGNOFF_CI)/eco1_early -j $(THREADS)
+	@status=0; mkdir -p $(SIGNOFF_CI); \
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(SIGNOFF_CI)/early -j 4 \
+	    > $(SIGNOFF_CI)/early.log 2>&1 & release=$$!; \
+	signoff run signoff/$(DESIGN)_eco1.toml --early $(PLACE_DB) --out $(SIGNOFF_CI)/eco1_early -j 4 \
+	    > $(SIGNOFF_CI)/eco1_early.log 2>&1 || status=1; \
+	wait $$release || status=1; \
+	cat $(SIGNOFF_CI)/early.log $(SIGNOFF_CI)/eco1_early.log; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
