@@ -189,10 +189,10 @@ $(BUILD)/views/$(DESIGN)_%_shift.lib: $(BUILD)/views/inputs.sha
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/inputs.sha
 	$(call liberty_view,$*,func)
 
-# The README's layout picture, reduced from the final stage's image
+# The README's layout picture, reduced from the image of ECO 1's layout
 readme-picture:
-	@test -s $(BUILD)/final/$(DESIGN).png || { echo "readme-picture: run make signoff first"; exit 1; }
-	convert $(BUILD)/final/$(DESIGN).png -resize 900x -colors 64 -strip PNG8:doc/layout_routed.png
+	@test -s build/$(DESIGN)_eco1/final/$(DESIGN).png || { echo "readme-picture: run make eco1 first"; exit 1; }
+	convert build/$(DESIGN)_eco1/final/$(DESIGN).png -resize 900x -colors 64 -strip PNG8:doc/layout_routed.png
 
 # The package for chip integration, from the views and the reports that make
 # signoff left in $(BUILD)/checks and build/signoff

@@ -25,6 +25,14 @@ that it runs on the final database, and ``make handoff`` on the same build,
 which wrote the views and the package. Figures that rest on the typical-only
 SRAM views are marked as estimates and listed in section `Estimates`_.
 
+ECO 1 patches the register port's control logic in place (252 cells added
+and 172 removed, no start cell moved) and replaces the shift-mode
+constraints. Its pins, outline, clock tree, scan chains and functional
+constraints are those of release 1.0, and its sign-off figures are in the
+README. The hand-off package and the Liberty views of this document are
+release 1.0's, written from the release's constraints, and no package has
+been built from ECO 1's layout.
+
 Pins
 ====
 

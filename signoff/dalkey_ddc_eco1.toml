@@ -22,6 +22,37 @@ gds   = "build/dalkey_ddc_eco1/final/dalkey_ddc.gds"
 start  = "build/dalkey_ddc/final/dalkey_ddc.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 is a functional patch of the released layout"
+# The gates of the replaced cones that drive nothing once the patch is in,
+# as the ECO stage lists them in build/dalkey_ddc_eco1/final/removed_cells.txt
+except = ["_182834_", "_182835_", "_182836_", "_182837_", "_182838_", "_182842_",
+          "_182843_", "_182845_", "_182847_", "_182848_", "_182850_", "_182851_",
+          "_182853_", "_182854_", "_182856_", "_182857_", "_182859_", "_182860_",
+          "_182862_", "_182863_", "_182865_", "_182866_", "_182869_", "_182871_",
+          "_182873_", "_182874_", "_182877_", "_182878_", "_182880_", "_182881_",
+          "_182883_", "_182884_", "_182886_", "_182887_", "_182889_", "_182890_",
+          "_182892_", "_182893_", "_182895_", "_182896_", "_182898_", "_182899_",
+          "_182902_", "_182904_", "_182906_", "_182907_", "_182910_", "_182911_",
+          "_182913_", "_182914_", "_182916_", "_182917_", "_182919_", "_182920_",
+          "_182922_", "_182923_", "_182925_", "_182926_", "_182928_", "_182929_",
+          "_182931_", "_182932_", "_182934_", "_182935_", "_182937_", "_182938_",
+          "_182940_", "_182941_", "_182943_", "_182947_", "_182948_", "_182949_",
+          "_182950_", "_182951_", "_182952_", "_182953_", "_182954_", "_182955_",
+          "_182956_", "_182957_", "_182958_", "_182959_", "_182960_", "_182961_",
+          "_182962_", "_182963_", "_182964_", "_182966_", "_182967_", "_182969_",
+          "_182970_", "_182971_", "_182972_", "_182973_", "_182974_", "_182975_",
+          "_182976_", "_182977_", "_182978_", "_182979_", "_182980_", "_182981_",
+          "_182982_", "_182983_", "_182984_", "_182985_", "_182986_", "_182988_",
+          "_182989_", "_182991_", "_182992_", "_182993_", "_182994_", "_182995_",
+          "_182996_", "_182997_", "_182998_", "_182999_", "_183000_", "_183001_",
+          "_183002_", "_183003_", "_183004_", "_183005_", "_183006_", "_183007_",
+          "_183008_", "_183010_", "_183011_", "_183013_", "_183014_", "_183015_",
+          "_183016_", "_183017_", "_183018_", "_183019_", "_183020_", "_183021_",
+          "_183022_", "_183023_", "_183024_", "_183025_", "_183026_", "_183027_",
+          "_183028_", "_210527_", "_210528_", "_210529_", "_210530_", "_210531_",
+          "_210532_", "_210533_", "_210534_", "_210536_", "_210537_", "_210538_",
+          "_210539_", "_210541_", "_210542_", "fanout5065", "fanout5066", "fanout5067",
+          "fanout5068", "fanout5069", "fanout5070", "fanout5072", "fanout5073", "fanout581",
+          "fanout582", "fanout583", "fanout584", "wire5071"]
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -115,3 +146,25 @@ reason = "synthesis merges registers that hold the same value (each unit's copy 
 # ------------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Goals of the ECO
+# ------------------------------------------------------------------------------
+# No start cell moves. The other bounds are the figures of the ECO stage's
+# first run on the released database (252 cells added, 172 removed, 714 nets
+# rerouted), with about 10% of margin for a rebuild that routes differently.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 280
+
+[[goal]]
+figure = "cells_removed"
+max = 190
+
+[[goal]]
+figure = "nets_rerouted"
+max = 790
