@@ -93,11 +93,12 @@ table lists the findings, with the run that settles each.
 =====  ========================================  ========  ==============================================  ==============================  ==============================
 ID     Failing case                              Severity  Fix or reason for none                          Test or run                     Result
 =====  ========================================  ========  ==============================================  ==============================  ==============================
-C1     The plan's 120,000 placed cells exceed    high      None taken. The requirements call instance      sign-off size check             open: size passes in N1 with
-       the 100,000 that the limits file's                  counts estimates, and the sign-off command                                      109,230 synthesised cells,
-       comment calls a ceiling                             reads the setting as the planned size,                                          buffers and ties aside;
-                                                           bounding synthesised cells, buffers and ties                                    121,834 placed
-                                                           aside, at 1.5 times it (150,000)
+C1     The plan's 120,000 placed cells exceed    high      None taken in the design. The requirements      sign-off size check             closed: the locked limits now
+       the 100,000 that the limits file's                  call instance counts estimates, and the                                         give the setting as planned
+       comment calls a ceiling                             sign-off command reads the setting as the                                       cells, 1.5 times that for
+                                                           planned size, bounding synthesised cells,                                       synthesis, and about 120,000
+                                                           buffers and ties aside, at 1.5 times it                                         placed; size passes in N1
+                                                           (150,000)                                                                       with 109,230 synthesised cells
 C2     At 0.156 um2 a cell, 120,000 cells fill   high      None needed: the outline was derived from the   floorplan check (utilization    pass, N1: 51.76% at the start,
        57.6% of the frozen core against the                cell area of the netlist at RTL freeze          rule, 51.7 to 55.0%)            54.67% at the end
        planned 52%                                         (15,923.6 um2 after scan swap, specification,
@@ -127,4 +128,42 @@ C10    The plan gives no delay figure for a      n/a       Judged on the built t
        core tree with 2.4 times the sinks                                                                                                  313.3 ps, skew 62.5 ps at SS
 C11    The plan gives no run time or memory for  low       Recorded from the clean builds                  clean builds M1, N1             N1: 4 h 35 min, detailed route
        one flat run at this size                                                                                                           peak 41.9 GB
+=====  ========================================  ========  ==============================================  ==============================  ==============================
+
+ECO 1
+=====
+
+The architecture plan's section on ECO 1 was reviewed with only the
+requirements, the plan and the sign-off command's documentation. That
+section gives ECO 1 as 1,024-cycle slices. The level ``dalkey_ddc_eco1``
+carries instead the repairs of the register port at a core reset and of the
+shift-mode constraints (README, section ECO 1), and the slice period stays
+as released. The findings on the ECO's method hold for either change. The
+following table lists them, with the run that covers each.
+
+=====  ========================================  ========  ==============================================  ==============================  ==============================
+ID     Failing case                              Severity  Fix or reason for none                          Test or run                     Result
+=====  ========================================  ========  ==============================================  ==============================  ==============================
+E1     A bound on empty slots passes a           medium    The switch time is issue to issue, at most 24   own check: switch time, on the  pass, run ST1: 44 switches, all
+       25-cycle switch, and SWITCH_TIME_MAX's              cycles, measured by an own check on the         engine's issue stream; shown    24 cycles; the late copy fails
+       offset could hide one                               engine's issue stream after a full slice, an    to fail on a copy with the      at 25, also with the register's
+                                                           early slice end, a lane reset and a core        first incoming read one cycle   offset lowered to read 24. No
+                                                           reset. The bench cannot see the issue stream,   late                            goal holds it, since sign-off
+                                                           so no sign-off goal holds the figure                                            reads no own-check figure
+E2     The ECO's detailed route on the whole     high      The ECO stage removes only the touched nets'    ECO stage EC1: time and peak    open: the stage took 48 min
+       routed block peaks near the release                 wires and routes incrementally, and make runs   memory by GNU time              with a peak of 46.5 GB, since
+       route's 41.9 GB beside a sign-off run               it before either sign-off run. Other nets are                                   the router's first iteration
+                                                           not held                                                                        passes over the whole block;
+                                                                                                                                           no sign-off ran beside it
+E3     Release flow, ECO stage and ECO sign-off  medium    Each part timed on one build                    runs B1, EC1 and W4             parts: 3 h 33 min, 50 min and
+       lie on one critical path of six to                                                                                                  33 min, about 5 h in all; not
+       seven hours                                                                                                                         yet run as one make signoff
+E4     Two flat syntheses share register names   medium    The changed registers are taken from the RTL    trial ET1 on the release's      pass: the unpatched database
+       but not gate or net names                           difference and checked by sign-off              scan database; sign-off equiv   fails equiv at exactly the 76
+                                                           equivalence; their cones are copied by          against the patched netlist     listed registers, the patched
+                                                           register name, and dead gates are swept                                         one passes 6 of 6 (ET1); rtl
+                                                                                                                                           and equiv 6 of 6 in W4
+E5     A bound on rerouted nets from the edit    medium    Goals set from EC1's measured figures with      frozen check and goals of the   pass, W4: 252 added, 172
+       count fails a correct ECO, because the              about 10% of margin, and no start cell moved    ECO level                       removed, 0 moved, 714 nets
+       router also moves neighbours                                                                                                        rerouted for 447 touched
 =====  ========================================  ========  ==============================================  ==============================  ==============================

@@ -46,6 +46,10 @@ N1    a10b5b6     droute  -8.1       -0.016    -5.6       0       0         n/a 
 N1    a10b5b6     eco     +1.5       0.0       +5.0       0       0         n/a              21 hold buffers, router 2,701 to 0
 N1    a10b5b6     final   +1.5       0.0       +7.5       0       0         26,042 design    make signoff, clean checkout, by lock
 REL1  ab67d48     final   +1.5       0.0       +7.5       0       0         26,042 design    release run, N1's design byte for byte
+B1    be084a5     droute  -8.1       -0.016    -5.6       0       0         n/a              release rebuilt to final, as N1
+B1    be084a5     eco     +1.5       0.0       +5.0       0       0         n/a              as N1, router 2,701 to 0
+B1    be084a5     final   +1.5       0.0       +7.5       0       0         26,042 design    as N1; start of ECO 1
+EC1   0adb74f     eco1    +1.6       0.0       +7.5       0       0         26,047 design    ECO 1 patch, router 1,932 to 0
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -81,6 +85,12 @@ AG1   a10b5b6     ``scripts/agc_mutant_equiv.sh``: the AGC survivor is
                   proved equal to the design at every port and in the
                   saved context word (induction at depth 3, 62 s); two
                   mutations that change behaviour fail
+WR1   10ce41a     bench run withdrawn_reset (43 core-reset offsets around
+                  a withdrawn write): 43 of 43 fail on the release's RTL
+                  (no acknowledge, the write lost), all pass on ECO 1's
+EF1   10ce41a     ECO 1 level: lock, design, bench 17 of 17; coverage
+                  99.40% lines, 99.36% branches; mutants 29 of 30 overall,
+                  20 of 20 control (the AGC survivor of AG1); 6 min 18 s
 ====  ==========  =========================================================
 
 The trial runs of the sign-off command on a database before routing are
@@ -146,6 +156,26 @@ DS7   a10b5b6     ``--only drc --seed 8 -j 3``: as DS5 (1,913 s)
 DS8   a10b5b6     ``--only drc --seed 9 -j 3``: as DS5 (1,839 s); N1 and DS5
                   to DS8 together covered 288 of the 532 windows of N1's
                   GDS, which REL1 wrote again (release record)
+RS1   10ce41a     ``check_reset_sync.tcl``: the release's RTL fails (the
+                  core reset synchronizer's second stage reaches busy,
+                  cfg_ack and cfg_rdata), ECO 1's passes (20 stages of 10
+                  synchronizers, no violation)
+SC1   20d9d38     ``check_placed.tcl`` in the shift mode on the release's
+                  placed database with the kit's SS Liberty: 31,104
+                  unconstrained endpoints with the release's shift
+                  constraints, check_setup clean with ECO 1's
+ET1   10ce41a     ECO 1's patch on the release's scan database, stopped
+                  after legalization: 252 cells added, 172 removed;
+                  sign-off equiv against the patched netlist passes 6 of
+                  6, and the unpatched database fails it at exactly the
+                  76 changed registers
+EE1   20d9d38     ``signoff run --early`` of the ECO 1 level on the
+                  release's placed database: lock, placement,
+                  constrained, exceptions and sdc pass (the first try
+                  failed on scan_en without an input delay in shift)
+ST1   0e54dca     ``scripts/switch_time.sh``: 44 switches of 24 cycles on
+                  the engine's issue stream; a copy with the first
+                  incoming read one cycle late fails at 25
 ====  ==========  =========================================================
 
 The whole runs of the sign-off command are listed below.
@@ -153,6 +183,10 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+W4    22ad5b9     ECO 1 level: ``signoff run signoff/dalkey_ddc_eco1.toml
+                  -j 8 --record`` on EC1's final database and GDS (33
+                  min): SIGNOFF PASS, 29 checks pass, frozen against the
+                  released database, record wrote its 19 figures
 REL1  ab67d48     the release run: ``make signoff THREADS=8
                   SIGNOFF_ARGS=--record`` on a clean checkout beside the
                   locked limits (4 h 44 min): SIGNOFF PASS, 28 checks pass,
@@ -275,6 +309,8 @@ C23   a10b5b6     the own scripts of N1, beside its sign-off command: all
                   floorplan and scan 54 of 54, AGC mutant proof)
 C24   ab67d48     the own scripts of REL1, beside its sign-off command: all
                   pass, log equal to C23's apart from the work folder
+C25   22ad5b9     the own scripts of the ECO 1 level (``make -k
+                  eco1-own-checks``), beside W4: all pass
 ====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
@@ -317,6 +353,9 @@ Closure                                    R7, R8, Q1, PX1, OL1, SL1, AG1, DS1 t
                                            checks, clean build of the closure
 Release 1.0: release run REL1              REL1, C24, DS5 to DS8: the release run and
                                            the DRC draws on its GDS
+ECO 1: register port at a core reset and   WR1, RS1, SC1, ET1, EF1, EE1, ST1, B1, EC1,
+shift-mode constraints                     W4, C25: faults, repairs, the patch by cone
+                                           and its sign-off
 =========================================  =============================================
 
 Surviving mutants
