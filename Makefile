@@ -38,9 +38,6 @@ DROUTE_DB    := $(BUILD)/droute/$(DESIGN).odb
 ECO_DB       := $(BUILD)/eco/$(DESIGN).odb
 FINAL_DB     := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS    := $(BUILD)/final/$(DESIGN).gds
-VIEWS_LEF    := $(BUILD)/views/$(DESIGN).lef
-VIEW_CORNERS := SS TT FF
-VIEWS_LIB    := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
 .PHONY: synth floorplan pdn place scan cts groute droute eco final gds views handoff readme-picture signoff \
         check-floorplan check-placed ci ci-model ci-function ci-flow clean-flow FORCE
@@ -56,7 +53,6 @@ droute:    $(DROUTE_DB)
 eco:       $(ECO_DB)
 final:     $(FINAL_DB)
 gds:       $(FINAL_GDS)
-views:     $(VIEWS_LEF) $(VIEWS_LIB)
 
 # =============================================================================
 # Input stamps
@@ -151,53 +147,10 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha
 
 $(FINAL_GDS): $(FINAL_DB)
 
-# Hand-off views: the LEF abstract and both netlists, and a Liberty view for
-# each corner and mode from a session of its own. They are written from the
-# final database as sign-off read it, and make never rebuilds that database
-# for them. Every stage's stamp holds THREADS, so a hand-off run with another
-# thread count would otherwise remake the whole flow and leave the sign-off
-# reports behind.
-VIEWS_NETLIST := $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_physical.v
-VIEWS_SHIFT   := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner)_shift.lib)
-HANDOFF_RUN   ?= unnamed
-
-views: $(VIEWS_NETLIST) $(VIEWS_SHIFT)
-
-$(BUILD)/views/inputs.sha: FORCE
-	@for file in $(FINAL_DB) $(BUILD)/final/$(DESIGN).spef; do \
-	    test -s $$file || { echo "views: $$file is missing, run make signoff first"; exit 1; }; \
-	done
-	$(call stamp,$(FINAL_DB) $(BUILD)/final/$(DESIGN).spef flow/views.tcl flow/liberty.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc,)
-
-$(VIEWS_LEF) $(VIEWS_NETLIST) &: $(BUILD)/views/inputs.sha
-	$(call run_stage,views,openroad -no_init -no_splash -exit flow/views.tcl,ERROR|^wrote)
-	@for file in $(VIEWS_LEF) $(VIEWS_NETLIST); do test -s $$file; done
-
-define liberty_view
-	@echo "liberty $(1) $(2): openroad -no_init -no_splash -exit flow/liberty.tcl"
-	@VIEW_CORNER=$(1) VIEW_MODE=$(2) openroad -no_init -no_splash -exit flow/liberty.tcl \
-	    > $(BUILD)/views/liberty_$(1)_$(2).log 2>&1 || \
-	    { grep -E "ERROR" $(BUILD)/views/liberty_$(1)_$(2).log || tail -n 5 $(BUILD)/views/liberty_$(1)_$(2).log; exit 1; }
-	@grep -E "ERROR|^wrote" $(BUILD)/views/liberty_$(1)_$(2).log
-	@test -s $@
-endef
-
-# The shift rule has the shorter stem, so make takes it for the shift views
-$(BUILD)/views/$(DESIGN)_%_shift.lib: $(BUILD)/views/inputs.sha
-	$(call liberty_view,$*,shift)
-
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/inputs.sha
-	$(call liberty_view,$*,func)
-
 # The README's layout picture, reduced from the image of ECO 1's layout
 readme-picture:
 	@test -s build/$(DESIGN)_eco1/final/$(DESIGN).png || { echo "readme-picture: run make eco1 first"; exit 1; }
 	convert build/$(DESIGN)_eco1/final/$(DESIGN).png -resize 900x -colors 64 -strip PNG8:doc/layout_routed.png
-
-# The package for chip integration, from the views and the reports that make
-# signoff left in $(BUILD)/checks and build/signoff
-handoff: views
-	HANDOFF_RUN=$(HANDOFF_RUN) scripts/handoff.sh
 
 # =============================================================================
 # ECO 1
@@ -262,6 +215,72 @@ define run_eco1_stage
 	exit $$status
 	@test -s $@
 endef
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+# The views and the package are ECO 1's: its final database and GDS as its
+# sign-off read them, with its patched constraints. Make never rebuilds that
+# database for them. Every stage's stamp holds THREADS, so a hand-off run
+# with another thread count would otherwise remake the whole flow and leave
+# the sign-off reports behind.
+VIEWS         := $(ECO1)/views
+VIEW_CORNERS  := SS TT FF
+VIEWS_LEF     := $(VIEWS)/$(DESIGN).lef
+VIEWS_NETLIST := $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v
+VIEWS_LIB     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEWS_SHIFT   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)_shift.lib)
+HANDOFF_RUN   ?=
+
+.PHONY: check-handoff
+
+views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIB) $(VIEWS_SHIFT)
+
+$(VIEWS)/inputs.sha: FORCE
+	@for file in $(ECO1_DB) $(ECO1_SPEF) $(ECO1_SDC_DIR)/func.sdc $(ECO1_SDC_DIR)/shift.sdc; do \
+	    test -s $$file || { echo "views: $$file is missing, run make signoff first"; exit 1; }; \
+	done
+	$(call stamp,$(ECO1_DB) $(ECO1_SPEF) flow/views.tcl flow/liberty.tcl $(SETTINGS) \
+	    $(ECO1_SDC_DIR)/func.sdc $(ECO1_SDC_DIR)/shift.sdc,)
+
+$(VIEWS_LEF) $(VIEWS_NETLIST) &: $(VIEWS)/inputs.sha
+	$(call run_eco1_stage,views,openroad -no_init -no_splash -exit flow/views.tcl,ERROR|^wrote)
+	@for file in $(VIEWS_LEF) $(VIEWS_NETLIST); do test -s $$file; done
+
+# One session for each corner and mode
+define liberty_view
+	@echo "liberty $(1) $(2): openroad -no_init -no_splash -exit flow/liberty.tcl"
+	@BUILD_DIR=$(ECO1) VIEW_SDC_DIR=$(ECO1_SDC_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+	    openroad -no_init -no_splash -exit flow/liberty.tcl > $(VIEWS)/liberty_$(1)_$(2).log 2>&1 || \
+	    { grep -E "ERROR" $(VIEWS)/liberty_$(1)_$(2).log || tail -n 5 $(VIEWS)/liberty_$(1)_$(2).log; exit 1; }
+	@grep -E "ERROR|^wrote" $(VIEWS)/liberty_$(1)_$(2).log
+	@test -s $@
+endef
+
+# The shift rule has the shorter stem, so make takes it for the shift views
+$(VIEWS)/$(DESIGN)_%_shift.lib: $(VIEWS)/inputs.sha
+	$(call liberty_view,$*,shift)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha
+	$(call liberty_view,$*,func)
+
+# The package for chip integration, from the views and the reports that make
+# signoff left in $(ECO1)/checks and build/signoff
+HANDOFF_ENV := HANDOFF_LEVEL=$(DESIGN)_eco1 BUILD_DIR=$(ECO1) SDC_DIR=$(ECO1_SDC_DIR) \
+               SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
+
+handoff: views
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run, make handoff HANDOFF_RUN=name"; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_RUN=$(HANDOFF_RUN) scripts/handoff.sh
+
+# The package holds ECO 1's signed-off layout, netlist, parasitics and
+# constraints. handoff.sh runs the same check before it moves the package
+# into place.
+HANDOFF_DIR ?= $(ECO1)/handoff
+
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) build/signoff/$(DESIGN)_eco1/report.json $(ECO1) $(ECO1_SDC_DIR)
 
 # =============================================================================
 # Checks

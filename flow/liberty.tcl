@@ -6,6 +6,7 @@ source flow/settings.tcl
 
 set corner  $::env(VIEW_CORNER)
 set mode    [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set sdc_dir $::env(VIEW_SDC_DIR)
 set out_dir $build_dir/views
 file mkdir $out_dir
 
@@ -35,18 +36,9 @@ read_spef $build_dir/final/$design.spef
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every core_clk scan port of the shift view without an arc. SE
-# at 0 with a free enable times the same CLK to GCLK arc.
-if {$mode eq "shift"} {
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
-    puts "shift: [llength $gates] clock gates timed as open"
-}
 
 write_timing_model -library_name $name $out_dir/$name.lib
 puts "wrote $out_dir/$name.lib"

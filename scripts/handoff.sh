@@ -6,13 +6,15 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 design=dalkey_ddc
-build_dir=${BUILD_DIR:-build/$design}
+level=${HANDOFF_LEVEL:?HANDOFF_LEVEL is not set}
+build_dir=${BUILD_DIR:?BUILD_DIR is not set}
+sdc_dir=${SDC_DIR:?SDC_DIR is not set}
+signoff_report=${SIGNOFF_REPORT:?SIGNOFF_REPORT is not set}
+run=${HANDOFF_RUN:?HANDOFF_RUN is not set}
 final_dir=$build_dir/final
 views_dir=$build_dir/views
 checks_dir=$build_dir/checks
-signoff_report=${SIGNOFF_REPORT:-build/signoff/$design/report.json}
 out_dir=$build_dir/handoff
-run=${HANDOFF_RUN:-unnamed}
 staging=$out_dir.new
 
 # A failed run leaves no package behind, so an old one is never taken for it
@@ -53,10 +55,10 @@ libraries=()
 for corner in "${corners[@]}"; do
     libraries+=("$views_dir/${design}_$corner.lib" "$views_dir/${design}_${corner}_shift.lib")
 done
-need "$final_dir/$design".{odb,gds,def,spef} "$views_dir/$design.lef" "$views_dir/$design.v" \
-    "$views_dir/${design}_physical.v" "${libraries[@]}" constraints/func.sdc constraints/shift.sdc \
+need "$final_dir/$design".{odb,gds,def,spef,v} "$views_dir/$design.lef" "$views_dir/$design.v" \
+    "$views_dir/${design}_physical.v" "${libraries[@]}" "$sdc_dir/func.sdc" "$sdc_dir/shift.sdc" \
     "$views_dir/inputs.sha" "$signoff_report" "$checks_dir/own_checks.log"
-echo "database $final_dir/$design.odb"
+echo "level $level, database $final_dir/$design.odb"
 
 # The views' stamp holds the hash of the database that they were made from
 database_hash=$(sha256sum "$final_dir/$design.odb" | cut -d' ' -f1)
@@ -83,13 +85,13 @@ mkdir -p "$staging"/{layout,netlist,parasitics,views,constraints,reports/session
 
 # The report lists the hash of every file that sign-off read, so a database,
 # constraint or source changed since then stops the package here
-python3 - "$signoff_report" "$staging/reports/signoff_summary.txt" <<'EOF' || fail "$signoff_report rejected"
+python3 - "$signoff_report" "$staging/reports/signoff_summary.txt" "$level" <<'EOF' || fail "$signoff_report rejected"
 import hashlib
 import json
 import os
 import sys
 
-path, summary = sys.argv[1], sys.argv[2]
+path, summary, level = sys.argv[1:4]
 try:
     report = json.load(open(path))
     verdict, checks, inputs = report["verdict"], report["checks"], report["inputs"]
@@ -97,6 +99,8 @@ except (OSError, ValueError, KeyError) as error:
     sys.exit(f"FAIL handoff: cannot read {path}: {error}")
 if not checks or not inputs:
     sys.exit(f"FAIL handoff: {path} lists no checks or no inputs")
+if report.get("name") != level:
+    sys.exit(f"FAIL handoff: {path} is the report of level {report.get('name')}, not {level}")
 
 changed = []
 for name, digest in sorted(inputs.items()):
@@ -142,13 +146,14 @@ cp "$final_dir/$design.gds" "$final_dir/$design.def" "$staging/layout/"
 cp "$views_dir/$design.v" "$views_dir/${design}_physical.v" "$staging/netlist/"
 cp "$final_dir/$design.spef" "$staging/parasitics/"
 cp "$views_dir/$design.lef" "${libraries[@]}" "$staging/views/"
+cp "$views_dir/inputs.sha" "$staging/views/sources.sha256"
 
 # =============================================================================
 # Constraints
 # =============================================================================
 
 # Every file that an SDC sources goes with it, and in turn what that sources
-queue=(constraints/func.sdc constraints/shift.sdc)
+queue=("$sdc_dir/func.sdc" "$sdc_dir/shift.sdc")
 sources=()
 while [[ ${#queue[@]} -gt 0 ]]; do
     file=${queue[0]}
@@ -171,8 +176,8 @@ declare -A described=(
 variables=$(grep -ohP '(?<![\w:])(?<!namespace eval )::[A-Za-z_]\w*(?![\w:])' "${sources[@]}" | sed 's/^:://' | sort -u)
 [[ -n "$variables" ]] || fail "no global variable found in ${sources[*]}"
 {
-    echo "Constraints of the two modes as sign-off reads them: func.sdc (functional) and shift.sdc"
-    echo "(scan shift at 100 MHz). They source ${sources[*]:2} by the path given there,"
+    echo "Constraints of the two modes of level $level as its sign-off read them: func.sdc"
+    echo "(functional) and shift.sdc (scan shift at 100 MHz). They source ${sources[*]:2} by the path given there,"
     echo "and a copy of each sourced file is in this folder."
     echo
     echo "Tcl variables to set before read_sdc:"
@@ -194,13 +199,14 @@ variables=$(grep -ohP '(?<![\w:])(?<!namespace eval )::[A-Za-z_]\w*(?![\w:])' "$
 # =============================================================================
 
 # own_checks.log holds each own check's output after make's echo of its
-# command line, in the order of OWN_CHECKS
-reports=(scan_shift four_state_reset clock_tree lane_timing idle_power vt_mix floorplan)
+# command line, in the order of the level's own checks in the Makefile
+reports=(scan_shift four_state_reset clock_tree lane_timing idle_power vt_mix floorplan reset_sync switch_time)
 declare -A scripts=(
     [scan_shift]=scan_shift.sh          [four_state_reset]=four_state_reset.sh
     [clock_tree]=check_clock_tree.tcl   [lane_timing]=check_lane_timing.tcl
     [idle_power]=idle_power.sh          [vt_mix]=check_vt_mix.tcl
-    [floorplan]=check_floorplan.tcl
+    [floorplan]=check_floorplan.tcl     [reset_sync]=check_reset_sync.tcl
+    [switch_time]=switch_time.sh
 )
 declare -A verdicts=(
     [scan_shift]='^(PASS|FAIL) scan_shift$'
@@ -210,6 +216,8 @@ declare -A verdicts=(
     [idle_power]='^(PASS|FAIL) idle_ratio$'
     [vt_mix]='^(PASS|FAIL) check_vt_mix$'
     [floorplan]='^[0-9]+ passed, [0-9]+ failed$'
+    [reset_sync]='^(PASS|FAIL) check_reset_sync$'
+    [switch_time]='^(PASS|FAIL) switch_time$'
 )
 # Lines that each report must hold, as patterns for the start of a line
 declare -A rows=(
@@ -220,6 +228,8 @@ declare -A rows=(
     [idle_power]='SS ;TT ;pins annotated from the idle run;pins annotated from the workload run'
     [vt_mix]='SLVT:'
     [floorplan]='(PASS|FAIL) utilization;(PASS|FAIL) pin_sides;(PASS|FAIL) scan_flops;(PASS|FAIL) chain_links'
+    [reset_sync]='reset_sync instances:;asynchronous stages:;violations:'
+    [switch_time]='SCENARIO full_slice;SCENARIO core_reset;SWITCH TIME (PASS|FAIL)'
 )
 failing='^FAIL| [1-9][0-9]* failed$'
 
@@ -234,7 +244,7 @@ awk -v dir="$staging/reports" '
     }
     /^make\[[0-9]+\]: (Entering|Leaving) directory/ {next}
     pending {pending = 0; open_section($0); next}
-    /^([A-Z_]+=[^ ]* +)*(openroad [^ ]*( -[a-z_]+)* +)?scripts\/[a-z_]+\.(sh|tcl)( |$)/ {open_section($0); next}
+    /^([A-Z_]+=("[^"]*"|[^ ]*) +)*((timeout [0-9]+ +)?(openroad|yosys) [^ ]*( -[a-z_]+)* +)?scripts\/[a-z_]+\.(sh|tcl)( |$)/ {open_section($0); next}
     /^([A-Z_]+=[^ ]* +)+\\$/ {pending = 1; next}
     out != "" {print > out}
 ' "$checks_dir/own_checks.log" || fail "own_checks.log holds one check twice"
@@ -303,7 +313,8 @@ changes=$(git status --porcelain | wc -l)
 tree=$([[ $changes -eq 0 ]] && echo clean || echo "dirty ($changes paths with uncommitted changes)")
 manifest=$staging/MANIFEST.txt
 {
-    printf "%-10s %s\n" design "$design" run "$run" date "$(date -u +%Y-%m-%dT%H:%M:%SZ)" host "$(hostname)" \
+    printf "%-10s %s\n" design "$design" level "$level" run "$run" date "$(date -u +%Y-%m-%dT%H:%M:%SZ)" \
+        host "$(hostname)" \
         commit "$commit" tree "$tree" database "$database_hash  $final_dir/$design.odb" \
         signoff "$(awk '$1 == "verdict" {print $2, $3}' "$staging/reports/signoff_summary.txt")"
     echo
@@ -312,7 +323,12 @@ manifest=$staging/MANIFEST.txt
         printf "%-64s %12d  %s\n" "$(sha256sum "$file" | cut -d' ' -f1)" "$(stat -c %s "$file")" "$file"
     done)
 } > "$manifest" || fail "manifest not written"
-files=$(($(wc -l < "$manifest") - 10))
+files=$(($(wc -l < "$manifest") - 11))
+
+# The package must hold the level's signed-off layout, netlists, parasitics
+# and constraints, and views written from them
+python3 scripts/check_handoff.py "$staging" "$signoff_report" "$build_dir" "$sdc_dir" ||
+    fail "the package does not hold what level $level signed off"
 
 mv "$staging" "$out_dir" || fail "cannot move $staging to $out_dir"
 echo "run $run, commit ${commit:0:12}, tree $tree"
