@@ -164,7 +164,7 @@ spef = final_dir / f"{DESIGN}.spef"
 expected[str(spef)] = digest(spef) if spef.is_file() else None
 for path, hash in expected.items():
     result("view_sources", hash is not None and sources.get(path) == hash,
-           f"{path}: views from {sources.get(path, 'none')[:12]}, signed off {(hash or 'none')[:12]}")
+           f"{path}: views from {sources.get(path, 'none')[:12]}, level {(hash or 'none')[:12]}")
 
 print(f"{'FAIL' if failures else 'PASS'} check_handoff")
 sys.exit(1 if failures else 0)

@@ -176,9 +176,9 @@ declare -A described=(
 variables=$(grep -ohP '(?<![\w:])(?<!namespace eval )::[A-Za-z_]\w*(?![\w:])' "${sources[@]}" | sed 's/^:://' | sort -u)
 [[ -n "$variables" ]] || fail "no global variable found in ${sources[*]}"
 {
-    echo "Constraints of the two modes of level $level as its sign-off read them: func.sdc"
-    echo "(functional) and shift.sdc (scan shift at 100 MHz). They source ${sources[*]:2} by the path given there,"
-    echo "and a copy of each sourced file is in this folder."
+    echo "Constraints of the two modes of level $level as its sign-off read them: func.sdc (functional)"
+    echo "and shift.sdc (scan shift at 100 MHz). They source ${sources[*]:2} by the path given"
+    echo "there, and a copy of each sourced file is in this folder."
     echo
     echo "Tcl variables to set before read_sdc:"
     echo
