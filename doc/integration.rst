@@ -19,19 +19,18 @@ the pin sides above hold. The die is 5,070 sites of 0.054 um wide and 676 rows
 of 0.27 um tall, and its origin must sit on both grids to keep the pins on
 the M4 and M5 tracks.
 
-Figures in this document come from run REL1, the release run: ``make
-signoff`` from a clean checkout of ab67d48, with the project's check scripts
-that it runs on the final database, and ``make handoff`` on the same build,
-which wrote the views and the package. Figures that rest on the typical-only
-SRAM views are marked as estimates and listed in section `Estimates`_.
+The block is delivered as release 1.0 with ECO 1, which patches the
+register port's control logic in the routed layout (252 cells added and 172
+removed, no other cell moved) and replaces the shift-mode constraints. Its
+pins, outline, clock tree, scan chains and functional constraints are those
+of release 1.0.
 
-ECO 1 patches the register port's control logic in place (252 cells added
-and 172 removed, no start cell moved) and replaces the shift-mode
-constraints. Its pins, outline, clock tree, scan chains and functional
-constraints are those of release 1.0, and its sign-off figures are in the
-README. The hand-off package and the Liberty views of this document are
-release 1.0's, written from the release's constraints, and no package has
-been built from ECO 1's layout.
+Figures in this document come from the runs of ECO 1 on one build: the
+sign-off run W4 on the final database and GDS of run EC1, the project's
+check scripts of run C26 on the same database, and run HE1, ``make
+handoff``, which wrote the views and the package. Figures that rest on the
+typical-only SRAM views are marked as estimates and listed in section
+`Estimates`_.
 
 Pins
 ====
@@ -39,12 +38,13 @@ Pins
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges. Each is 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um.
 Positions are pin centres from the lower left corner of the die, read from the
-final database of M1. The pin section of REL1's DEF is identical to M1's, and
-the package's LEF is written from REL1's database. Along the west and east
-edges the pins are listed from south to north, along the north and south edges
-from west to east. The order within a group was chosen by the pin placer of
-the floorplan stage inside the region that the floorplan script gives the
-group.
+final database of M1. ECO 1 keeps every pin. Its sign-off frozen check (W4)
+held the ports, pins and pin order to the release's final database, and the
+pin section of the package's DEF is identical to the release's. Along the
+west and east edges the pins are listed from south to north, along the north
+and south edges from west to east. The order within a group was chosen by the
+pin placer of the floorplan stage inside the region that the floorplan script
+gives the group.
 
 The following table gives the west edge. The two lane groups are kept
 together and are 0.288 um apart.
@@ -122,7 +122,7 @@ Clocks
 The four clocks are asynchronous to each other, and the chip needs no phase
 or frequency relation between them. The following table gives what the chip
 must supply, as the constraints set it, and the mean clock arrival at the
-block's registers in REL1, against which the stream and register port budgets
+block's registers in W4, against which the stream and register port budgets
 count.
 
 =========  ==========  ==========  ==========  =============================
@@ -132,14 +132,14 @@ Clock      Period,     Period,     Unc. s / h  Mean arrival at registers,
 core_clk   1.000 ns    10.0 ns     30 / 10     277.9 / 218.3 / 185.3
 fclk_a     2.0345 ns   10.0 ns     40 / 10     91.1 / 76.7 / 69.7
 fclk_b     2.0345 ns   10.0 ns     40 / 10     86.5 / 71.5 / 64.1
-ctl_clk    10.0 ns     10.0 ns     300 / 10    115.9 / 88.0 / 73.3
+ctl_clk    10.0 ns     10.0 ns     300 / 10    116.6 / 88.5 / 73.6
 =========  ==========  ==========  ==========  =============================
 
 fclk_a and fclk_b are forwarded by the PHY with their lanes, and both edges
 carry data, so the chip must route each lane's data and frame pins as one
 group with its clock. The constraints assume a 50% duty cycle on every
-clock. The clock tree script of REL1 measured the block's trees at SS:
-core_clk insertion 313.3 ps and skew 62.5 ps, fclk_a insertion 109.4 ps
+clock. The clock tree script of C26 measured the block's trees at SS:
+core_clk insertion 313.5 ps and skew 62.8 ps, fclk_a insertion 109.4 ps
 with a spread of 9.8 ps at the capture flops, and fclk_b 102.4 ps with
 7.9 ps.
 
@@ -168,9 +168,10 @@ lane_b_rst_n  fclk_b, core_clk
 ============  ==================================
 
 The path from each reset pin to its synchronizers is bounded by
-``set_max_delay 1000 -ignore_clock_latency`` without a hold check. REL1 met
-it with a recovery slack of +719.4 ps at SS. In shift mode every reset pin must be
-held high.
+``set_max_delay 1000 -ignore_clock_latency`` without a hold check. W4 met
+it with a recovery slack of +644.6 ps at SS (core_rst_n to the first stage
+of the core reset synchronizer). In shift mode every reset pin must be held
+high.
 
 Port budgets
 ============
@@ -259,11 +260,11 @@ derates 0.95 early and 1.05 late on cells and nets   yes     yes
 derates 0.90 early and 1.10 late on the SRAM macros  yes     yes
 ===================================================  ======  ======
 
-In REL1 the port budgets were met at SS, TT and FF in both modes. The least
-output slack in the functional mode was +185.9 ps for setup at SS
-(m_axis_b_tvalid) and +60.2 ps for hold at FF (scan_out[4]). The least lane
+In W4 the port budgets were met at SS, TT and FF in both modes. The least
+output slack in the functional mode was +185.6 ps for setup at SS
+(m_axis_b_tvalid) and +59.9 ps for hold at FF (scan_out[4]). The least lane
 margin was +71.4 ps, for lane_b setup at the rising edge at SS (lane timing
-script of REL1).
+script of C26).
 
 Power
 =====
@@ -276,7 +277,7 @@ the first VSS strap x = 8.14 to 9.14 um. M8 carries the horizontal straps
 below them.
 
 The static drop limit of the block is 2% of the supply per rail. The sign-off
-ir check of REL1 gave the following drops, at 104.1 mW on the workload
+ir check of W4 gave the following drops, at 104.1 mW on the workload
 testbench run at SS (0.63 V, 100 C) in the functional mode.
 
 =====  =========  =======  ==================================
@@ -290,7 +291,7 @@ The analysis held each of the 37 pin shapes of each net on M9 at an ideal
 supply along its whole length, because the configuration names no other
 sources. The chip grid must therefore bring the supply to every strap, and
 its drop up to the straps adds to the block's. The block limit of 2% covers
-the drop inside the block only, from the M9 straps to the cells, and REL1
+the drop inside the block only, from the M9 straps to the cells, and W4
 used 0.70% of it. A chip that feeds fewer points of the straps adds drop inside
 the block that these figures do not include. At 104.1 mW and 0.63 V the
 block draws about 165 mA (an estimate, as the power is).
@@ -300,8 +301,8 @@ The 104.1 mW is an estimate. It holds 74.2 mW of macro power, taken as
 the typical Liberty power, and 29.9 mW of standard-cell power. The idle-power
 script times the workload testbench run over its own window and gave
 34.0 mW of standard-cell power at full load and 3.89 mW in standby (both
-lanes stopped, core_clk running), an idle ratio of 11.43% against the limit
-of 15% (REL1).
+lanes stopped, core_clk running), an idle ratio of 11.44% against the limit
+of 15% (C26).
 
 Scan
 ====
@@ -312,10 +313,11 @@ scan input of every scan flop and opens every clock gate. Both must be held
 at 0 in functional mode. Only the shift is timed. No mode times test_mode at
 1 with scan_en at 0, and the capture cycle is therefore untimed.
 
-The following table gives the chains of REL1 (scan stage chain list, checked
-by the scan shift simulation of REL1). Each scan flop feeds the next through its
-inverting output, and a chain with an odd number of flops inverts the data
-that passes through it.
+The following table gives the chains, which ECO 1 keeps as the release's
+scan stage stitched them (chain list of that stage, checked on ECO 1's
+layout by the scan shift simulation of C26). Each scan flop feeds the next
+through its inverting output, and a chain with an odd number of flops
+inverts the data that passes through it.
 
 =======  =========  =====================================  =========
 Chain    Clock      Flops                                  Output
@@ -334,11 +336,11 @@ Views and hand-off
 Views
 -----
 
-The final stage (``make final``) writes the layout and parasitics of the
-routed block into ``build/dalkey_ddc/final/``, and ``make views``
+The ECO 1 stage (``make eco1``) writes the layout and parasitics of the
+patched block into ``build/dalkey_ddc_eco1/final/``, and ``make views``
 writes the abstract, netlist and timing views of that database into
-``build/dalkey_ddc/views/``. The following table lists the views and how
-each is made.
+``build/dalkey_ddc_eco1/views/``, with ECO 1's constraints. The following
+table lists the views and how each is made.
 
 =====================================  ============================================
 View                                   Content and origin
@@ -362,35 +364,29 @@ views/dalkey_ddc_<corner>_shift.lib    Liberty view of the shift mode at the
 =====================================  ============================================
 
 Each Liberty view is written by ``write_timing_model`` in a session that
-loads only its own corner and reads the final database, the mode's
-constraints with the propagated clock tree, and the SPEF. The constraints'
-driving cell is left out in that session, so that the input arcs hold no
-driver delay and the parent times its own drivers. A view holds setup and
-hold arcs at each input against its clock edges, clock-to-output arcs at
-each output, and the clock insertion of each clock pin. In the func views
-the reset pins have setup arcs against every clock that they reach, and
-test_mode and scan_en have no arcs, since the mode holds them at 0.
-
-In the shift mode the root clock gates are timed as open. OpenSTA passes no
-rising clock edge through an ICG whose SE pin is held at 1, which would leave
-every register behind a gate untimed and every core_clk scan port of a view
-without an arc, so the shift constraints hold SE at 0 on the gates with the
-enable free, which times the same clock arc through the gate. The release's
-shift constraints held scan_en at 1 at its port instead, and a timer reading
-them with the kit's Liberty leaves 31,104 endpoints unconstrained (run SC1).
-
-Run REL1 wrote every view from its own final database. These func views
-replace those of V1, which were written with the driving cell in the
-session, so that their input arcs held the delay of a BUFx2_ASAP7_75t_L.
+loads only its own corner and reads the final database, the SPEF and the
+mode's constraints with the propagated clock tree. The constraints' driving
+cell is left out in that session, so that the input arcs hold no driver
+delay and the parent times its own drivers. A view holds setup and hold arcs
+at each input against its clock edges, clock-to-output arcs at each output,
+and the clock insertion of each clock pin. In the func views the reset pins
+have setup arcs against every clock that they reach, and test_mode and
+scan_en have no arcs, since the mode holds them at 0. In the shift views the
+reset pins and test_mode have no arcs, since the mode holds them. scan_en has
+none either, because every SE pin that it reaches is held by the mode's case
+analysis, so its input budget times no path inside the block. Every scan_in
+and scan_out pin has an arc in every view.
 
 Hand-off package
 ----------------
 
 ``make handoff HANDOFF_RUN=<run>`` builds the views if needed and collects
-the package for chip integration into ``build/dalkey_ddc/handoff/``, from
-the final database and the reports that ``make signoff`` left. It stops
-without a package when an input is missing, older than the final database,
-or changed since the sign-off run read it. The following table gives the
+the package for chip integration into ``build/dalkey_ddc_eco1/handoff/``.
+It takes ECO 1's final database and GDS, ECO 1's constraints, the report of
+the level's sign-off run and the reports of its project scripts that ``make
+signoff`` left. It stops without a package when an input is missing, older
+than the final database, or changed since the sign-off run read it, and when
+the package fails the hand-off check below. The following table gives the
 package.
 
 =============  ==============================================================
@@ -399,16 +395,30 @@ Folder         Content
 layout         GDS and DEF
 netlist        both netlists of section `Views`_
 parasitics     SPEF
-views          LEF and the six Liberty views
+views          LEF, the six Liberty views, and sources.sha256, the hashes of
+               the database, parasitics, constraints and scripts that the
+               views were written from
 constraints    func.sdc, shift.sdc, a copy of each file that they source, and
                variables.txt, the note of the Tcl variables that they read
 reports        the sign-off summary with each check's status, the own
                scripts' reports and their summary, the timing session logs of
                every corner and mode, the power and scan reports
-handoff/       MANIFEST.txt: run, commit, state of the work tree, hash of the
-               final database, sign-off verdict, and the SHA-256 and size of
-               every file of the package
+handoff/       MANIFEST.txt: level, run, commit, state of the work tree, hash
+               of the final database, sign-off verdict, and the SHA-256 and
+               size of every file of the package
 =============  ==============================================================
+
+Before the package is moved into place, ``scripts/check_handoff.py``
+(``make check-handoff`` on a built package) compares it with what the level
+signed off. The GDS, ``func.sdc`` and ``shift.sdc`` must have the hashes that
+the sign-off report lists for the files it read, and the DEF and SPEF must
+equal those of the level's final folder. Both netlists must hold exactly the
+logic cells, by instance and cell name, of the netlist that the ECO stage
+wrote with its database. ``shift.sdc`` must hold no case analysis on the
+scan_en port and one on the SE pins of the root clock gates, and the views
+must have been written from the signed-off database, SPEF and constraints.
+The manifest must name the level, the run and the database that the report
+lists, with SIGNOFF PASS.
 
 The constraints source the sign-off command's ``sdc.tcl`` by its absolute
 path, ``/opt/signoff/sdc.tcl``, for the mean-arrival reference
@@ -417,9 +427,9 @@ and the ``source`` line must point to that copy where the command is not
 installed. They read one variable,
 ``::clock_tree_built``. Set to 1 after the clock tree, it propagates the
 clocks and moves the budgets to the mean arrival. Unset, they time ideal
-clocks, for use before the tree only. REL1 built the package from its own
-build (54 files, 632 MB, with a clean work tree) in 15 min, most of it in
-the six Liberty sessions.
+clocks, for use before the tree only. In HE1 the views took 3 min (six
+Liberty sessions, four at a time), and the package was assembled and checked
+in 6 s (56 files, 633 MB, with a clean work tree).
 
 Estimates
 =========

@@ -266,6 +266,59 @@ CI ran in a clone of commit 0adb74f, with ``make -k ci`` beside W4 (13 min):
 both levels' function checks, the reset synchronizer and switch time checks,
 the placed-design checks in both modes and both early runs passed.
 
+Hand-off
+========
+
+``make views`` and ``make handoff`` wrote release 1.0's views and package,
+with the release's ``shift.sdc``, after ECO 1 had signed off. They now take
+ECO 1's final database, GDS and SPEF, its patched constraints, its sign-off
+report and its own scripts' reports. ``liberty.tcl`` no longer sets SE at 0
+on the root gates itself, because ECO 1's ``shift.sdc`` does. The new
+``check_handoff.py`` holds the package to what the level signed off before
+it is moved into place.
+
+Run C26 ran ``make -k eco1-own-checks THREADS=8`` again on EC1's database
+to give the package its reports (24 min, every script passing with C25's
+figures). Run HE1 then wrote the views (``make -j4 views THREADS=8``,
+3 min, six Liberty sessions of one corner and mode each) and the package
+(``make handoff THREADS=8 HANDOFF_RUN=HE1``, 6 s). From
+runs/excerpts/he1_handoff_manifest.txt:
+
+.. code-block:: text
+
+   level      dalkey_ddc_eco1
+   run        HE1
+   commit     1b04f08e778126fa46e67bddf628eae27cf7faae
+   tree       clean
+   database   89d77dce61f4fb22...  build/dalkey_ddc_eco1/final/dalkey_ddc.odb
+   signoff    SIGNOFF PASS
+
+The views were written on the work tree that became commit 078ca62. Their
+stamp, copied into the package, lists the hashes of ``views.tcl``,
+``liberty.tcl`` and ``settings.tcl``, which 1b04f08 holds unchanged. In the
+shift views scan_en, test_mode and the reset pins have no arc, because the
+mode holds every pin that they reach. Every scan port has one.
+
+The hand-off check passed 20 of 20 items on HE1's package. Run HC1 gave it a
+copy of that package holding release 1.0's GDS, DEF, SPEF, netlists
+(written by ``views.tcl`` from the release's final database, the same sizes
+as in REL1's package), constraints, views stamp and manifest header, as the
+earlier target packed them. It failed 14 of 20 items
+(runs/excerpts/he1_hc1_check_handoff.txt):
+
+.. code-block:: text
+
+   FAIL gds: dalkey_ddc.gds 2e2bfb71f7f0, build/dalkey_ddc_eco1/final/dalkey_ddc.gds 24503ad246c7
+   FAIL shift_scan_en: case analysis on the scan_en port: ['set_case_analysis 1 [get_ports scan_en]']
+   FAIL netlist dalkey_ddc.v: 121848 logic cells against 121928 in build/dalkey_ddc_eco1/final/dalkey_ddc.v,
+        252 missing ['eco1_cell_1', ...], 172 extra ['_182834_', ...], 0 of another cell []
+   FAIL check_handoff
+
+``func.sdc``, which ECO 1 does not change, passed, as did the items that
+read only the sign-off report and the level's own files. The check does not
+read the Liberty views themselves. It ties them to the signed-off database,
+SPEF and constraints through their stamp only.
+
 Not run or not checked
 ======================
 
@@ -278,7 +331,6 @@ Not run or not checked
 - DRC judged 107 of the 532 windows of ECO 1's GDS. No other draw ran.
 - The ECO stage's route is not held: its first iteration passes over the
   whole block, and 714 nets were rerouted for 447 touched ones.
-- No hand-off package or Liberty view was built from ECO 1's layout.
 - The points of ``withdrawn_reset`` before the take rely on the port taking
   a request at an edge at which ``core_rst_n`` has been low for less than a
   cycle, which the interface specification leaves open ("may not take").

@@ -311,6 +311,24 @@ C24   ab67d48     the own scripts of REL1, beside its sign-off command: all
                   pass, log equal to C23's apart from the work folder
 C25   22ad5b9     the own scripts of the ECO 1 level (``make -k
                   eco1-own-checks``), beside W4: all pass
+C26   0755fd6     ``make -k eco1-own-checks THREADS=8`` on the same
+                  database for the hand-off package (24 min): all pass,
+                  log equal to C25's apart from times and one line of the
+                  scan bench build
+====  ==========  =========================================================
+
+The hand-off runs of ECO 1 are listed below.
+
+====  ==========  =========================================================
+Run   Commit      Result
+====  ==========  =========================================================
+HE1   1b04f08     ``make -j4 views THREADS=8`` (3 min, on the work tree
+                  that became 078ca62), then ``make handoff THREADS=8
+                  HANDOFF_RUN=HE1`` (6 s): ECO 1's package, 56 files,
+                  633 MB, tree clean; hand-off check 20 of 20
+HC1   1b04f08     ``make check-handoff`` on a copy of HE1's package with
+                  release 1.0's GDS, DEF, SPEF, netlists, constraints,
+                  views stamp and manifest header: fails 14 of 20 items
 ====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
@@ -354,8 +372,8 @@ Closure                                    R7, R8, Q1, PX1, OL1, SL1, AG1, DS1 t
 Release 1.0: release run REL1              REL1, C24, DS5 to DS8: the release run and
                                            the DRC draws on its GDS
 ECO 1: register port at a core reset and   WR1, RS1, SC1, ET1, EF1, EE1, ST1, B1, EC1,
-shift-mode constraints                     W4, C25: faults, repairs, the patch by cone
-                                           and its sign-off
+shift-mode constraints                     W4, C25, C26, HE1, HC1: faults, repairs, the
+                                           patch by cone, its sign-off and hand-off
 =========================================  =============================================
 
 Surviving mutants

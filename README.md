@@ -79,6 +79,20 @@ ECO stage's peak 46.5 GB), then W4 and C25 side by side. `make signoff`
 now runs that sequence and both levels' sign-off and scripts, and it has
 not been run as one command from a clean checkout since ECO 1.
 
+**Hand-off: ECO 1's package.** Run HE1 built the integration package on
+the same build. `make -j4 views THREADS=8`, on the work tree that became
+commit 078ca62, wrote the LEF, both netlists and the six Liberty views from
+ECO 1's final database with ECO 1's constraints (3 min). `make handoff
+THREADS=8 HANDOFF_RUN=HE1` then packed them with that database's GDS, DEF
+and SPEF, both SDC files, W4's sign-off report and the reports of the
+project scripts of run C26 (`make -k eco1-own-checks` on the same database,
+every script passing with C25's figures, 24 min). It printed "run HE1, commit
+1b04f08e7781, tree clean" and "wrote build/dalkey_ddc_eco1/handoff: 56
+files, 633M" (exit 0). The hand-off check passed 20 of 20 items on the
+package, and it fails 14 of 20 on a copy that holds release 1.0's layout,
+netlists, parasitics and constraints, as the earlier target packed them
+(HC1). The integration notes describe this package.
+
 **Release 1.0: SIGNOFF PASS** in run REL1 (section Release 1.0). Its
 sign-off was not run again here. B1 rebuilt its stages with the same
 reports at every step that the run table records, ending at +1.5 ps setup
@@ -142,9 +156,6 @@ Not signed off, and open:
   iteration passes over the whole block (46.5 GB at its peak, 48 min for the
   stage), and it rerouted 714 nets for 447 touched ones. The plan asked for
   only the changed nets to be routed with every other net held.
-- No hand-off package or Liberty view has been built from ECO 1's layout.
-  `make views` and `make handoff` write the release's, and the integration
-  notes describe those.
 - The design holds about 122,000 standard cells against the 50,000 of the
   statement of work (section Size). No script checks that every macro input
   comes from a register within 20 um, and only the timing of those paths is
@@ -204,8 +215,9 @@ patched RTL is synthesized with the release's script, and `eco/eco1/eco.tcl`
 copies the fan-in cones of the 76 register inputs that the change reaches
 into the released final database by register name. It sweeps the dead
 gates, places the new cells with every other cell locked, repairs hold in
-both modes, routes the touched nets, fills, and writes the views and the
-GDS. The level has its own sign-off configuration,
+both modes, routes the touched nets, fills, and writes the database, DEF,
+netlist, SPEF and GDS. `make views` and `make handoff` build the integration
+views and package from them. The level has its own sign-off configuration,
 `signoff/dalkey_ddc_eco1.toml`, with the released limits, a `[frozen]`
 table against the released final database and goals on the size of the
 change. The run record "ECO 1" gives the faults, the checks that showed
@@ -243,7 +255,7 @@ move the count.
 | tests/cases/ | vector cases written by the model (generated) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the view writers |
-| scripts/ | the project's own checks (placed design, floorplan and scan rules, clock tree, lane timing, Vt mix, scan shift, four-state reset, idle ratio, AGC mutant, reset synchronizers, switch time) and the hand-off assembly |
+| scripts/ | the project's own checks (placed design, floorplan and scan rules, clock tree, lane timing, Vt mix, scan shift, four-state reset, idle ratio, AGC mutant, reset synchronizers, switch time), the hand-off assembly and its check |
 | eco/eco1/ | ECO 1: the patch of the RTL, bench and constraints, the ECO stage and its netlist reader, and the level's design description |
 | signoff/ | sign-off configurations of both levels and the specification's locked limits |
 | runs/ | run table and run records; runs/signoff.csv is written by `signoff run --record` |
@@ -270,8 +282,9 @@ before large runs.
 | `make eco1-own-checks` | the project's own scripts on ECO 1's layout and sources |
 | `make check-reset-sync`, `make eco1-check-reset-sync` | the reset synchronizer check on the release's RTL (which fails it) or ECO 1's |
 | `make check-switch-time` | the switch time measured on the engine's issue stream |
-| `make views` | the views of the routed block after `make signoff`: LEF abstract, netlists with and without physical-only cells, and Liberty for SS, TT and FF in the func and shift modes |
-| `make handoff HANDOFF_RUN=name` | the integration package in `build/dalkey_ddc/handoff/`, with its manifest |
+| `make views` | the views of ECO 1's routed block after `make signoff`: LEF abstract, netlists with and without physical-only cells, and Liberty for SS, TT and FF in the func and shift modes, with ECO 1's constraints |
+| `make handoff HANDOFF_RUN=name` | the integration package of ECO 1 in `build/dalkey_ddc_eco1/handoff/`, with its manifest, checked against what the level signed off |
+| `make check-handoff` | the hand-off check on a built package (`HANDOFF_DIR`, by default ECO 1's) |
 | `make readme-picture` | the README's layout picture from ECO 1's image |
 | `make check-agc-mutant` | the equivalence proof of the surviving AGC mutant |
 | `make droute DROUTE_END_ITER=N` | detailed route that stops after iteration N (default 30), also used by the ECO round |
