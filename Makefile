@@ -60,11 +60,13 @@ gds:       $(FINAL_GDS)
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their hashes and is rewritten only when one of them differs, so make
-# sees a new date on the stamp exactly then.
+# sees a new date on the stamp exactly then. The new hashes go to a file of
+# this shell's own, which is then renamed over the stamp in one step, so two
+# makes that read the same stamp at once neither share nor lose that file.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@mkdir -p $(@D); new=$$(mktemp $@.new.XXXXXX); \
+	{ sha256sum $(1); echo "$(2)"; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv -f $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 $(BUILD)/synth/inputs.sha: FORCE
@@ -322,17 +324,26 @@ SIGNOFF_ARGS ?=
 # and none reads another's results. Their output goes to logs under each
 # level's checks folder and is printed when all have ended. Note that make -n
 # runs this recipe too, because it names $(MAKE).
+#
+# The databases and sources that the checks read are built by then. The two
+# makes of the own checks are told not to remake them (-o), so neither walks
+# the stages' stamps while the other does, nor rebuilds a stage under a
+# sign-off run. --record writes runs/signoff.csv, which holds the figures of
+# both levels, so with it the two sign-off runs go one after the other.
 SIGNOFF_THREADS ?= 7
+SIGNOFF_BUILT   := $(FINAL_DB) $(ECO1_DB) $(ECO1_SOURCES)
+SIGNOFF_SUBMAKE := $(MAKE) -k $(addprefix -o ,$(SIGNOFF_BUILT))
 
 signoff: $(FINAL_GDS) $(ECO1_GDS)
 	@status=0; mkdir -p $(BUILD)/checks $(ECO1)/checks; \
-	$(MAKE) -k own-checks > $(BUILD)/checks/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) -k eco1-own-checks > $(ECO1)/checks/own_checks.log 2>&1 & eco1_own=$$!; \
+	$(SIGNOFF_SUBMAKE) own-checks > $(BUILD)/checks/own_checks.log 2>&1 & own=$$!; \
+	$(SIGNOFF_SUBMAKE) eco1-own-checks > $(ECO1)/checks/own_checks.log 2>&1 & eco1_own=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    > $(BUILD)/checks/signoff.log 2>&1 & release=$$!; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) wait $$release || status=1; release=;; esac; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    > $(ECO1)/checks/signoff.log 2>&1 || status=1; \
-	wait $$release || status=1; \
+	if [ -n "$$release" ]; then wait $$release || status=1; fi; \
 	wait $$own || status=1; \
 	wait $$eco1_own || status=1; \
 	cat $(BUILD)/checks/signoff.log $(BUILD)/checks/own_checks.log; \
