@@ -319,33 +319,33 @@ OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-lane-timi
 SIGNOFF_ARGS ?=
 
 # Both levels are judged once ECO 1 is built, so that no router shares the
-# machine with a sign-off run. The two sign-off runs and the own checks of
-# both levels then run side by side; each uses one core for most of its time,
-# and none reads another's results. Their output goes to logs under each
-# level's checks folder and is printed when all have ended. Note that make -n
-# runs this recipe too, because it names $(MAKE).
+# machine with a sign-off run. Two chains then run side by side: the sign-off
+# runs of the release and of ECO 1, one after the other, and the own checks of
+# the release and of ECO 1, one after the other. A sign-off run of this block
+# peaks near 16 GB, so two at once with the own checks beside them do not fit
+# in 47 GB; one sign-off run beside one make of own checks does. The sign-off
+# runs also both write runs/signoff.csv with --record. Each chain's output goes
+# to logs under each level's checks folder and is printed when both have
+# ended. Note that make -n runs this recipe too, because it names $(MAKE).
 #
-# The databases and sources that the checks read are built by then. The two
-# makes of the own checks are told not to remake them (-o), so neither walks
-# the stages' stamps while the other does, nor rebuilds a stage under a
-# sign-off run. --record writes runs/signoff.csv, which holds the figures of
-# both levels, so with it the two sign-off runs go one after the other.
+# The databases and sources that the checks read are built by then. The makes
+# of the own checks are told not to remake them (-o), so they walk no stage
+# stamp and rebuild no stage under a sign-off run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_BUILT   := $(FINAL_DB) $(ECO1_DB) $(ECO1_SOURCES)
 SIGNOFF_SUBMAKE := $(MAKE) -k $(addprefix -o ,$(SIGNOFF_BUILT))
 
 signoff: $(FINAL_GDS) $(ECO1_GDS)
 	@status=0; mkdir -p $(BUILD)/checks $(ECO1)/checks; \
-	$(SIGNOFF_SUBMAKE) own-checks > $(BUILD)/checks/own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF_SUBMAKE) eco1-own-checks > $(ECO1)/checks/own_checks.log 2>&1 & eco1_own=$$!; \
+	{ own=0; \
+	  $(SIGNOFF_SUBMAKE) own-checks > $(BUILD)/checks/own_checks.log 2>&1 || own=1; \
+	  $(SIGNOFF_SUBMAKE) eco1-own-checks > $(ECO1)/checks/own_checks.log 2>&1 || own=1; \
+	  exit $$own; } & own=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
-	    > $(BUILD)/checks/signoff.log 2>&1 & release=$$!; \
-	case " $(SIGNOFF_ARGS) " in *" --record "*) wait $$release || status=1; release=;; esac; \
+	    > $(BUILD)/checks/signoff.log 2>&1 || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    > $(ECO1)/checks/signoff.log 2>&1 || status=1; \
-	if [ -n "$$release" ]; then wait $$release || status=1; fi; \
 	wait $$own || status=1; \
-	wait $$eco1_own || status=1; \
 	cat $(BUILD)/checks/signoff.log $(BUILD)/checks/own_checks.log; \
 	cat $(ECO1)/checks/signoff.log $(ECO1)/checks/own_checks.log; \
 	exit $$status
