@@ -322,12 +322,10 @@ SPEF and constraints through their stamp only.
 Not run or not checked
 ======================
 
-- The release level's sign-off was not run again. B1 rebuilt its stages
-  with the reports of N1 and REL1 at every step that the run table records,
-  but its GDS was not compared with REL1's.
-- ``make signoff`` with both levels has not run as one command from a clean
-  checkout. B1, EC1 and W4 are its parts, run one after another on one
-  build.
+- B1's GDS was not compared with REL1's. The release level's sign-off ran
+  again in MS1, on a later clean rebuild (record "Both levels").
+- ``make signoff`` with both levels has not passed as one command from a
+  clean checkout (record "Both levels", runs MS1 and W6).
 - DRC judged 107 of the 532 windows of ECO 1's GDS. No other draw ran.
 - The ECO stage's route is not held: its first iteration passes over the
   whole block, and 714 nets were rerouted for 447 touched ones.

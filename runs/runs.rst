@@ -50,6 +50,8 @@ B1    be084a5     droute  -8.1       -0.016    -5.6       0       0         n/a 
 B1    be084a5     eco     +1.5       0.0       +5.0       0       0         n/a              as N1, router 2,701 to 0
 B1    be084a5     final   +1.5       0.0       +7.5       0       0         26,042 design    as N1; start of ECO 1
 EC1   0adb74f     eco1    +1.6       0.0       +7.5       0       0         26,047 design    ECO 1 patch, router 1,932 to 0
+MS1   fca27fe     final   +1.5       0.0       +7.5       0       0         26,042 design    make signoff, clean checkout, as B1
+MS1   fca27fe     eco1    +1.6       0.0       +7.5       0       0         26,047 design    as EC1, router 1,932 to 0
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -183,6 +185,15 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+W6    1ee7477     ``signoff run signoff/dalkey_ddc_eco1.toml -j 8`` on
+                  MS1's build (33 min, peak 16.5 GB): SIGNOFF PASS, 30
+                  checks pass, record 21 of 21, W4's figures (record
+                  "Both levels")
+MS1   fca27fe     ``make signoff THREADS=8`` on a clean checkout beside
+                  the locked limits (3 h 46 min, exit 2): the release
+                  level's run W5 SIGNOFF PASS, 29 checks, record 21 of 21;
+                  ECO 1's run killed for lack of memory after 28 passing
+                  checks, no verdict (record "Both levels")
 W4    22ad5b9     ECO 1 level: ``signoff run signoff/dalkey_ddc_eco1.toml
                   -j 8 --record`` on EC1's final database and GDS (33
                   min): SIGNOFF PASS, 29 checks pass, frozen against the
@@ -329,6 +340,13 @@ HE1   1b04f08     ``make -j4 views THREADS=8`` (3 min, on the work tree
 HC1   1b04f08     ``make check-handoff`` on a copy of HE1's package with
                   release 1.0's GDS, DEF, SPEF, netlists, constraints,
                   views stamp and manifest header: fails 14 of 20 items
+MK1   fca27fe     four makes on one stage stamp at once, 100 times, with
+                  the stamp rule of 11a9e15 (229 and 209 of 400 makes
+                  fail, ``mv: cannot stat``) and of fca27fe (none fails)
+C27   fca27fe     ``make -k own-checks`` within MS1: every script passes,
+                  with REL1's figures
+C28   fca27fe     ``make -k eco1-own-checks`` within MS1: every script
+                  passes, with C25's figures
 ====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
@@ -374,6 +392,8 @@ Release 1.0: release run REL1              REL1, C24, DS5 to DS8: the release ru
 ECO 1: register port at a core reset and   WR1, RS1, SC1, ET1, EF1, EE1, ST1, B1, EC1,
 shift-mode constraints                     W4, C25, C26, HE1, HC1: faults, repairs, the
                                            patch by cone, its sign-off and hand-off
+Both levels: make signoff from a clean      MK1, MS1, W6, C27, C28: stage stamps read at
+checkout (MK1, MS1)                        once, make signoff of both levels
 =========================================  =============================================
 
 Surviving mutants

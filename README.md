@@ -75,12 +75,25 @@ w4_own_checks_summary.txt, run record "ECO 1"), on commit 22ad5b9.
 These runs are separate commands of one build, made in this order: B1
 (`make final THREADS=8`, the release rebuilt from its frozen sources into
 an empty build folder, 3 h 33 min), EC1 (`make eco1 THREADS=8`, 50 min, the
-ECO stage's peak 46.5 GB), then W4 and C25 side by side. `make signoff`
-now runs that sequence and both levels' sign-off and scripts, and it has
-not been run as one command from a clean checkout since ECO 1.
+ECO stage's peak 46.5 GB), then W4 and C25 side by side.
+
+**`make signoff` of both levels: open.** Run MS1 was `make signoff
+THREADS=8` as one command from a clean checkout of commit fca27fe, with an
+empty build folder (3 h 46 min, exit status 2; run record "Both levels").
+Its stages rebuilt the release and ECO 1 with B1's and EC1's figures at
+every recorded step. The release level's sign-off passed (SIGNOFF PASS
+dalkey_ddc, 29 checks, record 21 of 21), and every own script of both
+levels passed. ECO 1's sign-off run had passed 28 checks when the kernel
+ended it for lack of memory, because the recipe of fca27fe ran both sign-off runs and
+both levels' own scripts at once on 47 GB; it gave no verdict. The recipe of
+commit 1ee7477 runs one sign-off run at a time beside one make of own
+scripts, and it has not yet run as one command. Run W6, ECO 1's sign-off
+alone on MS1's build at 1ee7477, ended on "SIGNOFF PASS dalkey_ddc_eco1: 30
+passed" (33 min, peak 16.5 GB, record 21 of 21, W4's figures), so both
+levels pass on that one clean build.
 
 **Hand-off: ECO 1's package.** Run HE1 built the integration package on
-the same build. `make -j4 views THREADS=8`, on the work tree that became
+W4's build. `make -j4 views THREADS=8`, on the work tree that became
 commit 078ca62, wrote the LEF, both netlists and the six Liberty views from
 ECO 1's final database with ECO 1's constraints (3 min). `make handoff
 THREADS=8 HANDOFF_RUN=HE1` then packed them with that database's GDS, DEF
@@ -93,10 +106,9 @@ package, and it fails 14 of 20 on a copy that holds release 1.0's layout,
 netlists, parasitics and constraints, as the earlier target packed them
 (HC1). The integration notes describe this package.
 
-**Release 1.0: SIGNOFF PASS** in run REL1 (section Release 1.0). Its
-sign-off was not run again here. B1 rebuilt its stages with the same
-reports at every step that the run table records, ending at +1.5 ps setup
-and +7.5 ps hold, as REL1. The release's RTL fails the new reset
+**Release 1.0: SIGNOFF PASS** in run REL1 (section Release 1.0), and
+again in MS1 on a clean rebuild (29 checks, +1.5 ps setup, +7.5 ps hold,
+record 21 of 21). The release's RTL fails the new reset
 synchronizer check, and its shift constraints leave the gated registers
 untimed for a timer that reads the kit's Liberty, which are two of the
 faults that ECO 1 repairs.
@@ -138,6 +150,9 @@ ECO 1's RTL changes stand in its patch and leave `rtl/` as frozen.
 
 Not signed off, and open:
 
+- `make signoff` has not passed as one command for both levels. MS1, at
+  fca27fe, ran out of memory in ECO 1's sign-off run. The recipe of
+  1ee7477, one sign-off run at a time, has not run as one command.
 - DRC has run on 107 of the 532 windows of ECO 1's GDS, one draw. On the
   release's GDS five draws covered 288 windows (DS5 to DS8).
 - The worst routed path was left as it is, because a fix at its cause (the
@@ -277,7 +292,7 @@ before large runs.
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,mutants,coverage` on both levels; ECO 1's reset synchronizer and switch time checks; the flow through placement, the placed-design checks in both modes (the shift mode with ECO 1's constraints) and the floorplan check; and `signoff run --early` of both levels on the placed database |
 | `make place` | synthesis, floorplan with scan flops, power grid and placement into `build/dalkey_ddc/` |
 | `make check-placed`, `make check-floorplan` | the checks of the placed database |
-| `make signoff` | the release's flow to GDS, ECO 1 on its final database, `signoff run` on both levels with every check, and the project's own scripts of both levels (`make own-checks`, `make eco1-own-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the release's flow to GDS, ECO 1 on its final database, then `signoff run` on the release and on ECO 1 with every check, one after the other, beside the project's own scripts of the release and of ECO 1 (`make own-checks`, `make eco1-own-checks`), one after the other; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make eco1` | ECO 1's patched sources, their synthesis and the ECO stage on the release's final database, into `build/dalkey_ddc_eco1/` |
 | `make eco1-own-checks` | the project's own scripts on ECO 1's layout and sources |
 | `make check-reset-sync`, `make eco1-check-reset-sync` | the reset synchronizer check on the release's RTL (which fails it) or ECO 1's |
