@@ -155,13 +155,15 @@ E2     The ECO's detailed route on the whole     high      The ECO stage removes
        route's 41.9 GB beside a sign-off run               it before either sign-off run. Other nets are                                   the router's first iteration
                                                            not held                                                                        passes over the whole block;
                                                                                                                                            no sign-off ran beside it
-E3     Release flow, ECO stage and ECO sign-off  medium    Each part timed on one build; make signoff      runs B1, EC1 and W4; make       parts: 3 h 33 min, 50 min and
-       lie on one critical path of six to                  runs one sign-off run at a time beside one      signoff MS1 from a clean        33 min, about 5 h in all. MS1:
-       seven hours                                         make of own checks                              checkout                        3 h 11 min to ECO 1's GDS, then
+E3     Release flow, ECO stage and ECO sign-off  medium    Each part timed on one build; make signoff      runs B1, EC1 and W4; make       pass, MS2: make signoff of both
+       lie on one critical path of six to                  runs one sign-off run at a time beside one      signoff MS1 and MS2 from a      levels as one command, 4 h 11 min,
+       seven hours                                         make of own checks                              clean checkout                  exit 0: 3 h 11 min to ECO 1's GDS,
+                                                                                                                                           then the two sign-off runs one after
+                                                                                                                                           the other (60 min), both SIGNOFF
+                                                                                                                                           PASS, beside the own scripts; peak
+                                                                                                                                           46.5 GB in ECO 1's stage. MS1 ran
                                                                                                                                            out of memory in ECO 1's sign-off
-                                                                                                                                           with both levels' runs at once;
-                                                                                                                                           open: the one-at-a-time recipe
-                                                                                                                                           has not run as one command
+                                                                                                                                           with both levels' runs at once
 E4     Two flat syntheses share register names   medium    The changed registers are taken from the RTL    trial ET1 on the release's      pass: the unpatched database
        but not gate or net names                           difference and checked by sign-off              scan database; sign-off equiv   fails equiv at exactly the 76
                                                            equivalence; their cones are copied by          against the patched netlist     listed registers, the patched

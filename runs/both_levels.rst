@@ -1,13 +1,13 @@
-==================================================================
-Both levels: make signoff from a clean checkout (MK1, MS1)
-==================================================================
+=======================================================================
+Both levels: make signoff from a clean checkout (MK1, MS1, MS2)
+=======================================================================
 
 .. sectnum::
 
 Scope
 =====
 
-This record covers runs of commits fca27fe and 1ee7477:
+This record covers runs of commits fca27fe, 1ee7477 and cfb1aab:
 
 - MK1, the stage stamps of the Makefile read by several makes at once, with
   the stamp rule of commit 11a9e15 and with that of fca27fe;
@@ -16,10 +16,14 @@ This record covers runs of commits fca27fe and 1ee7477:
   release's flow to GDS, ECO 1 on its final database, the sign-off command
   on both levels and the project's own scripts of both levels;
 - W6, ``signoff run signoff/dalkey_ddc_eco1.toml -j 8`` on MS1's build, in
-  the same clone at 1ee7477.
+  the same clone at 1ee7477;
+- MS2, ``make signoff THREADS=8`` as one command in a fresh clone of
+  cfb1aab, laid beside the locked limits, with an empty build folder: the
+  recipe of 1ee7477 from start to end.
 
 Between 11a9e15 and 1ee7477 only the Makefile changed: its stamp rule and
-the recipe of ``make signoff``. No flow stage script, setting, constraint,
+the recipe of ``make signoff``. Between 1ee7477 and cfb1aab only documents
+and report excerpts changed. No flow stage script, setting, constraint,
 RTL, testbench, patch or sign-off configuration changed, and the content of
 every stamp is the same as before.
 
@@ -158,10 +162,75 @@ runs/signoff.csv. Its figures equal W4's: setup slack +1.618 ps, hold slack
 So on one clean build both levels have a SIGNOFF PASS: the release in MS1
 (W5) and ECO 1 in W6. Only W6 ran outside ``make signoff``.
 
+Both levels in one command (MS2)
+================================
+
+MS2 ran ``make signoff THREADS=8`` in a fresh clone of cfb1aab at a folder
+beside the locked limits, whose ``build/`` was a link to an empty folder,
+under GNU time. Nothing else ran on the machine. It started at 15:58:46.
+Each stage ended as the following table gives (the dated copies of the
+stage logs, made as each stage ends, and the dates of the check logs).
+
+========= ==========  ==========================================================
+Stage     Ended        Result
+========= ==========  ==========================================================
+synth     16:01        chip area 23,688 um2
+floorplan 16:01
+pdn       16:02
+place     16:06        25,463 um2, 53% utilization
+scan      16:07
+cts       16:16
+groute    16:30
+droute    17:31        33,314, 3,908, 2,868, 103, 4, 1, 1, 0 violations, as
+                       MS1
+eco       18:12        router 2,701, 353, 298, 0; core_clk +1.5 ps setup,
+                       +5.0 ps hold, as MS1
+final     18:21        668,332 fillers; core_clk +1.5 ps setup at SS, +7.5 ps
+                       hold at FF, as MS1; GDS at 18:21:59
+eco1      19:09        76 of 18,198 registers changed, 252 cells added, 172
+                       removed, 447 nets touched; router 1,932, 187, 160, 5,
+                       0; core_clk +1.6 ps setup, +7.5 ps hold, as MS1 and
+                       EC1; 44 min 43 s, peak 46.5 GB (GNU time); GDS at
+                       19:09:28
+sign-off  20:09        release: SIGNOFF PASS (W7, 19:40); ECO 1: SIGNOFF
+                       PASS (W8, 20:09); own scripts of both levels all pass
+                       (C29, C30); make exit status 0
+========= ==========  ==========================================================
+
+The two sign-off runs ran one after the other, beside the two makes of own
+scripts, one after the other (runs/excerpts/ms2_signoff_summary.txt):
+
+- W7, the release level, ended at 19:40 on "SIGNOFF PASS dalkey_ddc: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults", with
+  lock 2 of 2, slack 39 of 39, drc 3 of 3, rtl 6 of 6, routing 6 of 6 and
+  record 21 of 21 against runs/signoff.csv. Its figures equal MS1's (W5) and
+  REL1's: setup slack +1.526 ps, hold slack +7.533 ps, 104.08 mW, 116,737
+  synthesised cells, 755,960 um of wire.
+- W8, ECO 1's level, ended at 20:09 on "SIGNOFF PASS dalkey_ddc_eco1: 30
+  passed; not applicable: antenna, rebuilt, levels, faults", with frozen 7
+  of 7 against MS2's release database, goals 7 of 7, slack 39 of 39, rtl and
+  equiv 6 of 6, routing 6 of 6 and record 21 of 21. Its figures equal W6's
+  and W4's: setup slack +1.618 ps, hold slack +7.533 ps, 104.08 mW, 115,373
+  synthesised cells, 759,486 um of wire.
+- C29 and C30, the own scripts of the release and of ECO 1: every one passed.
+  Their pass lines and figures are the same, line for line, as MS1's (C27
+  and C28; runs/excerpts/ms2_own_checks_summary.txt).
+
+No stage ran again under the sign-off runs, and make printed no stamp error.
+The whole command took 4 h 11 min 4 s, with a peak of 46.5 GB (GNU time, in
+ECO 1's stage), and exited with status 0.
+
+MS2's DEF and netlist files of both levels are byte for byte those of MS1.
+The SPEF files differ only in their ``*DATE`` line. The GDS files differ in
+the dates of the library and structure headers; read record by record with
+those date fields left out (a short script outside the repository), MS2's
+GDS files equal MS1's.
+
+MS2 took 25 min longer than MS1 (3 h 46 min). Its stages took 3 h 11 min to
+ECO 1's GDS, as MS1's did; the two sign-off runs in sequence took 60 min,
+where MS1 ran them at once.
+
 Not run
 =======
 
-- ``make signoff`` at 1ee7477 as one command. Its recipe runs the same four
-  jobs as MS1 in two chains; it has not run, so its time and its exit status
-  are not known. MS1's parts and W6 stand in for it.
-- The release level's ``--release`` bars on MS1's build.
+- The release level's ``--release`` bars on the builds of MS1 and MS2.

@@ -323,9 +323,7 @@ Not run or not checked
 ======================
 
 - B1's GDS was not compared with REL1's. The release level's sign-off ran
-  again in MS1, on a later clean rebuild (record "Both levels").
-- ``make signoff`` with both levels has not passed as one command from a
-  clean checkout (record "Both levels", runs MS1 and W6).
+  again in MS1 and MS2, on later clean rebuilds (record "Both levels").
 - DRC judged 107 of the 532 windows of ECO 1's GDS. No other draw ran.
 - The ECO stage's route is not held: its first iteration passes over the
   whole block, and 714 nets were rerouted for 447 touched ones.

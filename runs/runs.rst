@@ -52,6 +52,8 @@ B1    be084a5     final   +1.5       0.0       +7.5       0       0         26,0
 EC1   0adb74f     eco1    +1.6       0.0       +7.5       0       0         26,047 design    ECO 1 patch, router 1,932 to 0
 MS1   fca27fe     final   +1.5       0.0       +7.5       0       0         26,042 design    make signoff, clean checkout, as B1
 MS1   fca27fe     eco1    +1.6       0.0       +7.5       0       0         26,047 design    as EC1, router 1,932 to 0
+MS2   cfb1aab     final   +1.5       0.0       +7.5       0       0         26,042 design    make signoff, clean checkout, as MS1
+MS2   cfb1aab     eco1    +1.6       0.0       +7.5       0       0         26,047 design    as MS1, router 1,932 to 0
 ====  ==========  ======  =========  ========  =========  ======  ========  ===============  ======================================
 
 A commit with a plus sign means the run used that commit's work tree with
@@ -185,6 +187,12 @@ The whole runs of the sign-off command are listed below.
 ====  ==========  =========================================================
 Run   Commit      Result
 ====  ==========  =========================================================
+MS2   cfb1aab     ``make signoff THREADS=8`` on a clean checkout beside
+                  the locked limits (4 h 11 min, exit 0): the release
+                  level's run W7 SIGNOFF PASS, 29 checks, and ECO 1's run
+                  W8 SIGNOFF PASS, 30 checks, one after the other, record
+                  21 of 21 each, MS1's and W6's figures (record "Both
+                  levels")
 W6    1ee7477     ``signoff run signoff/dalkey_ddc_eco1.toml -j 8`` on
                   MS1's build (33 min, peak 16.5 GB): SIGNOFF PASS, 30
                   checks pass, record 21 of 21, W4's figures (record
@@ -347,6 +355,10 @@ C27   fca27fe     ``make -k own-checks`` within MS1: every script passes,
                   with REL1's figures
 C28   fca27fe     ``make -k eco1-own-checks`` within MS1: every script
                   passes, with C25's figures
+C29   cfb1aab     ``make -k own-checks`` within MS2: every script passes,
+                  with C27's pass lines and figures
+C30   cfb1aab     ``make -k eco1-own-checks`` within MS2: every script
+                  passes, with C28's pass lines and figures
 ====  ==========  =========================================================
 
 Runs C12 to C17 and C19 ran as ``make -k own-checks THREADS=8`` beside W1.
@@ -392,8 +404,9 @@ Release 1.0: release run REL1              REL1, C24, DS5 to DS8: the release ru
 ECO 1: register port at a core reset and   WR1, RS1, SC1, ET1, EF1, EE1, ST1, B1, EC1,
 shift-mode constraints                     W4, C25, C26, HE1, HC1: faults, repairs, the
                                            patch by cone, its sign-off and hand-off
-Both levels: make signoff from a clean      MK1, MS1, W6, C27, C28: stage stamps read at
-checkout (MK1, MS1)                        once, make signoff of both levels
+Both levels: make signoff from a clean      MK1, MS1, W6, C27, C28, MS2, C29, C30: stage
+checkout (MK1, MS1, MS2)                   stamps read at once, make signoff of both
+                                           levels
 =========================================  =============================================
 
 Surviving mutants

@@ -77,20 +77,19 @@ These runs are separate commands of one build, made in this order: B1
 an empty build folder, 3 h 33 min), EC1 (`make eco1 THREADS=8`, 50 min, the
 ECO stage's peak 46.5 GB), then W4 and C25 side by side.
 
-**`make signoff` of both levels: open.** Run MS1 was `make signoff
-THREADS=8` as one command from a clean checkout of commit fca27fe, with an
-empty build folder (3 h 46 min, exit status 2; run record "Both levels").
-Its stages rebuilt the release and ECO 1 with B1's and EC1's figures at
-every recorded step. The release level's sign-off passed (SIGNOFF PASS
-dalkey_ddc, 29 checks, record 21 of 21), and every own script of both
-levels passed. ECO 1's sign-off run had passed 28 checks when the kernel
-ended it for lack of memory, because the recipe of fca27fe ran both sign-off runs and
-both levels' own scripts at once on 47 GB; it gave no verdict. The recipe of
-commit 1ee7477 runs one sign-off run at a time beside one make of own
-scripts, and it has not yet run as one command. Run W6, ECO 1's sign-off
-alone on MS1's build at 1ee7477, ended on "SIGNOFF PASS dalkey_ddc_eco1: 30
-passed" (33 min, peak 16.5 GB, record 21 of 21, W4's figures), so both
-levels pass on that one clean build.
+**`make signoff` of both levels: SIGNOFF PASS.** Run MS2 was `make signoff
+THREADS=8` as one command from a fresh clone of commit cfb1aab, laid beside
+the locked limits, with an empty build folder (run record "Both levels").
+It rebuilt the release and ECO 1 with MS1's figures at every recorded step,
+then ran the two sign-off runs one after the other, beside the own scripts
+of both levels. The release's run ended on "SIGNOFF PASS dalkey_ddc: 29
+passed" (W7) and ECO 1's on "SIGNOFF PASS dalkey_ddc_eco1: 30 passed" (W8),
+each with record 21 of 21 and the figures of this README. Every own script
+of both levels passed (C29, C30). The command took 4 h 11 min, with a peak
+of 46.5 GB in ECO 1's stage, and exited with status 0
+(runs/excerpts/ms2_signoff_summary.txt and ms2_own_checks_summary.txt).
+Its DEF and netlist files of both levels are byte for byte those of the
+earlier clean build MS1.
 
 **Hand-off: ECO 1's package.** Run HE1 built the integration package on
 W4's build. `make -j4 views THREADS=8`, on the work tree that became
@@ -107,8 +106,8 @@ netlists, parasitics and constraints, as the earlier target packed them
 (HC1). The integration notes describe this package.
 
 **Release 1.0: SIGNOFF PASS** in run REL1 (section Release 1.0), and
-again in MS1 on a clean rebuild (29 checks, +1.5 ps setup, +7.5 ps hold,
-record 21 of 21). The release's RTL fails the new reset
+again in MS1 and MS2 on clean rebuilds (29 checks, +1.5 ps setup, +7.5 ps
+hold, record 21 of 21). The release's RTL fails the new reset
 synchronizer check, and its shift constraints leave the gated registers
 untimed for a timer that reads the kit's Liberty, which are two of the
 faults that ECO 1 repairs.
@@ -150,9 +149,6 @@ ECO 1's RTL changes stand in its patch and leave `rtl/` as frozen.
 
 Not signed off, and open:
 
-- `make signoff` has not passed as one command for both levels. MS1, at
-  fca27fe, ran out of memory in ECO 1's sign-off run. The recipe of
-  1ee7477, one sign-off run at a time, has not run as one command.
 - DRC has run on 107 of the 532 windows of ECO 1's GDS, one draw. On the
   release's GDS five draws covered 288 windows (DS5 to DS8).
 - The worst routed path was left as it is, because a fix at its cause (the
